@@ -1,0 +1,224 @@
+// IEEE 1149.1 test access port with the MBIST and status registers.
+// The controller, the instruction register, the MBIST start bit and the TDO register clear
+// asynchronously on jtag_trst_n, so they hold a known value even while jtag_tck is stopped.
+// Capture and shift act on the rising edge of jtag_tck, updates and TDO on the falling edge.
+// All data registers share one shift register, whose length follows the instruction.
+module jtag_tap
+  import rasterizer_pkg::*;
+(
+  input  logic                            jtag_tck,
+  input  logic                            jtag_trst_n,
+  input  logic                            jtag_tms,
+  input  logic                            jtag_tdi,
+  output logic                            jtag_tdo,
+  output logic                            mbist_start,
+  input  logic                            mbist_busy,
+  input  logic                            mbist_done,
+  input  logic [MACROS-1:0]               mbist_fail,
+  output logic                            status_request,
+  input  logic                            status_acknowledge,
+  input  logic [3*STATUS_COUNT_WIDTH-1:0] status_snapshot
+);
+
+  typedef enum logic [3:0] {
+    EXIT2_DR         = 4'h0,
+    EXIT1_DR         = 4'h1,
+    SHIFT_DR         = 4'h2,
+    PAUSE_DR         = 4'h3,
+    SELECT_IR        = 4'h4,
+    UPDATE_DR        = 4'h5,
+    CAPTURE_DR       = 4'h6,
+    SELECT_DR        = 4'h7,
+    EXIT2_IR         = 4'h8,
+    EXIT1_IR         = 4'h9,
+    SHIFT_IR         = 4'hA,
+    PAUSE_IR         = 4'hB,
+    RUN_TEST_IDLE    = 4'hC,
+    UPDATE_IR        = 4'hD,
+    CAPTURE_IR       = 4'hE,
+    TEST_LOGIC_RESET = 4'hF
+  } state_t;
+
+  // Instructions; every other code selects BYPASS
+  localparam logic [3:0] IDCODE = 4'b0001;
+  localparam logic [3:0] MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] STATUS = 4'b1010;
+  localparam logic [3:0] IR_CAPTURE = 4'b0101;
+
+  localparam logic [31:0] IDCODE_VALUE = 32'h05241001;
+  localparam int IDCODE_LENGTH = 32;
+  localparam int MBIST_STATUS_LENGTH = 2 + MACROS;
+  localparam int STATUS_LENGTH = 1 + 3 * STATUS_COUNT_WIDTH;
+
+  state_t                   state;
+  state_t                   state_next;
+  logic [3:0]               instruction_shift;
+  logic [3:0]               instruction;
+  logic [STATUS_LENGTH-1:0] data_shift;
+  logic [STATUS_LENGTH-1:0] data_capture;
+  logic [STATUS_LENGTH-1:0] data_shift_next;
+  logic                     start;
+  logic                     busy_sync;
+  logic                     done_sync;
+  logic                     acknowledge_sync;
+  logic                     status_valid;
+  logic                     tdo;
+
+  // Controller
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = jtag_tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = jtag_tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = jtag_tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = jtag_tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = jtag_tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = jtag_tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = jtag_tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = jtag_tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = jtag_tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = jtag_tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = jtag_tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = jtag_tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = jtag_tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = jtag_tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = jtag_tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        state_next = jtag_tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Instruction register
+  always_ff @(posedge jtag_tck) begin
+    if (state == CAPTURE_IR) begin
+      instruction_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {jtag_tdi, instruction_shift[3:1]};
+    end
+  end
+
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      instruction <= IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
+    end
+  end
+
+  // Every load of STATUS asks the core for a fresh snapshot
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      status_request <= 1'b0;
+    end else if (state == UPDATE_IR && instruction_shift == STATUS) begin
+      status_request <= !status_request;
+    end
+  end
+
+  // Core-side status
+  sync_bit u_busy_sync (
+    .clk(jtag_tck),
+    .data_in(mbist_busy),
+    .data_out(busy_sync)
+  );
+
+  sync_bit u_done_sync (
+    .clk(jtag_tck),
+    .data_in(mbist_done),
+    .data_out(done_sync)
+  );
+
+  sync_bit u_acknowledge_sync (
+    .clk(jtag_tck),
+    .data_in(status_acknowledge),
+    .data_out(acknowledge_sync)
+  );
+
+  assign status_valid = acknowledge_sync == status_request;
+
+  // Data registers
+  // The fail bits and the snapshot are stable while their qualifier is seen, so they are
+  // captured without a synchronizer, and read as zeros otherwise.
+  always_comb begin
+    data_capture = '0;
+    case (instruction)
+      IDCODE: begin
+        data_capture[IDCODE_LENGTH-1:0] = IDCODE_VALUE;
+      end
+      MBIST_CTRL: begin
+        data_capture[0] = start;
+      end
+      MBIST_STATUS: begin
+        data_capture[0] = busy_sync;
+        data_capture[1] = done_sync;
+        data_capture[MBIST_STATUS_LENGTH-1:2] = done_sync ? mbist_fail : '0;
+      end
+      STATUS: begin
+        data_capture[0] = status_valid;
+        data_capture[STATUS_LENGTH-1:1] = status_valid ? status_snapshot : '0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // TDI enters at the top bit of the selected register
+  always_comb begin
+    data_shift_next = {jtag_tdi, data_shift[STATUS_LENGTH-1:1]};
+    case (instruction)
+      IDCODE: begin
+        data_shift_next[IDCODE_LENGTH-1] = jtag_tdi;
+      end
+      MBIST_STATUS: begin
+        data_shift_next[MBIST_STATUS_LENGTH-1] = jtag_tdi;
+      end
+      STATUS: begin
+      end
+      default: begin
+        data_shift_next[0] = jtag_tdi;
+      end
+    endcase
+  end
+
+  always_ff @(posedge jtag_tck) begin
+    if (state == CAPTURE_DR) begin
+      data_shift <= data_capture;
+    end else if (state == SHIFT_DR) begin
+      data_shift <= data_shift_next;
+    end
+  end
+
+  // MBIST start bit; only jtag_trst_n clears it
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      start <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
+      start <= data_shift[0];
+    end
+  end
+
+  // TDO
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= data_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+  assign jtag_tdo = tdo;
+  assign mbist_start = start;
+
+endmodule
