@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_control.sv",
     "rtl/sram_256x256.sv",
     "rtl/acq_input.sv",
     "rtl/async_fifo.sv",
@@ -21,28 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "acq_clk", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "jtag_tck", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "acq_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "acq_rst_n", "active": "low", "sync": false},
-    {"port": "jtag_trst_n", "active": "low", "sync": false}
+    {
+      "port": "acq_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rasterizer_tb",
-    "files": ["tb/fakeram7_256x256.sv", "tb/rasterizer_model.sv", "tb/rasterizer_tb.sv"],
+    "files": [
+      "tb/fakeram7_256x256.sv",
+      "tb/rasterizer_model.sv",
+      "tb/rasterizer_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rasterizer_model.sv",
-  "macros": ["fakeram7_256x256", "histogram_tile"],
+  "macros": [
+    "fakeram7_256x256",
+    "histogram_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rasterizer.mk", "sdc": ["constraints/rasterizer_func.sdc"]},
-  "goal": {"figure": "bench_batch_cycles", "claimed": 8192},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rasterizer.mk",
+    "sdc": [
+      "constraints/rasterizer_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_batch_cycles",
+    "claimed": 8192
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

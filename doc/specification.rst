@@ -216,7 +216,21 @@ have sent its last bin by the edge at which that read reaches the counters. The 
 every beat in flight, and it reserves the places for the bins that a committed last read still needs.
 Because a promise cannot depend on ``hist_tready``, those places are held in the output FIFO.
 
-.. drain-round-trip
+The depth of the output FIFO follows from the drain round trip. An advance registered at edge e is
+registered in the tiles at e+1 and is on ``drain_count`` after e+2. It is in the merge register at e+3,
+written to the FIFO at e+4 and in the output register at e+5, and the beat can be taken at e+6 at the
+earliest. Six places are therefore in use in steady flow.
+
+A last read registered by the sequencer at edge I loads the shadows at I+9, because the read register
+sits two edges before the macro captures the address (edge 0 in the table above). The previous group's
+last advance must be registered by I+7, so at most 8 advances are still owed when the read is granted,
+and the grant needs a free place for each of them. At BINS = 256 and a batch length of 256, exactly 8
+are owed at that moment, so the FIFO needs 6 + 8 = 14 places: 13 storage entries and the output
+register. With 13 places each group takes one cycle more, and a batch 8,224 cycles.
+
+Ahead of edge 0 the sequencer's read register (edge -2) and the macro input registers in the pin
+channel (edge -1) carry the read. The MBIST multiplexers sit in front of the macro input registers, and
+a self-test operation reaches the sticky fail flags three edges after it leaves the controller.
 
 Resets
 ------
@@ -234,7 +248,37 @@ pointers, both pointer synchronizers, ``acq_input`` and the parser. ``acq_tready
 later, and the parser and the FIFO's read side only after ``acq_tready`` has fallen. ``acq_tready``
 rises again only when both domains are out of reset.
 
-.. reset-derivation
+The minimum reset length follows from the synchronizer depths. Let Ta = 1.28 ns and Tc = 0.941 ns,
+and let the pin fall at time 0. A ``reset_sync`` output follows its pin after two edges, or three when
+its first stage goes metastable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - Reset seen in ``acq_clk``; ``acq_tready`` falls at the next edge
+     - by 3Ta = 3.84 ns; by 4Ta = 5.12 ns
+   * - ``acq_input`` and the FIFO's write side in reset
+     - one edge later, within 3.84 to 6.40 ns
+   * - Reset seen in ``clk``; the FIFO's read side stops loading
+     - by 3Tc = 2.82 ns; by 4Tc = 3.76 ns
+   * - Core logic in reset (``rst_n`` only)
+     - within 2Tc to 4Tc
+   * - Parser and FIFO read side in reset, five edges after the reset is seen
+     - within 7Tc to 9Tc = 6.59 to 8.47 ns
+
+The read side stops loading before the write pointer can jump back to 0, which happens at 3.84 ns at
+the earliest, so no entry is read across that jump. The parser enters reset at least 1.47 ns after
+``acq_tready`` has fallen. On release, ``acq_tready`` rises only when both reset pins are seen high in
+``acq_clk`` and the read side's running flag, brought back through a ``sync_bit``, is high. That is a
+handshake and needs no timing budget, and ``acq_tready`` returns about 8 to 12 ns after the later pin
+rises.
+
+The binding condition is that the running flag must read low in ``acq_clk`` before ``acq_tready`` can
+rise again. The read side's reset flag is set by 8Tc = 7.53 ns, so a reset must last at least 7.53 ns.
+We specify 10.24 ns (8 ``acq_clk`` cycles), which leaves 2.71 ns of margin, for either reset alone or
+both together.
 
 The test access port clears asynchronously on ``jtag_trst_n``, as IEEE 1149.1 requires, so that it never
 holds a random instruction or start bit while ``jtag_tck`` is stopped. Its controller, instruction
