@@ -8,6 +8,7 @@ BUILD ?= build
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include scripts/checks.mk
 
 .PHONY: help
 help:

@@ -1,0 +1,49 @@
+# Histogram tile: hardened once and placed eight times at the top
+
+histogram_tile_RTL := rtl/rasterizer_pkg.sv rtl/clock_gate.sv rtl/histogram_tile.sv
+histogram_tile_SDC := constraints/histogram_tile_func.sdc
+histogram_tile_SDC_DEPS := constraints/histogram_tile_common.sdc
+histogram_tile_RESETS := rst_n
+histogram_tile_BLACKBOXES :=
+histogram_tile_MACRO_LEFS :=
+histogram_tile_MACRO_LIBS :=
+histogram_tile_SYNTH_MACRO_LIBS :=
+
+# Slow corner libraries; repair may take SLVT, up to 32% of cells
+histogram_tile_VTS := RVT LVT SLVT
+
+# Floorplan: 58% of the core, outline 1:2 (height over width)
+histogram_tile_CORE_UTILIZATION := 0.58
+histogram_tile_CORE_ASPECT := 0.5
+histogram_tile_CORE_MARGIN := 1.08
+histogram_tile_ARRANGEMENT :=
+histogram_tile_MACRO_HALO := 0
+
+# Every pin on the south edge facing the buffer, the clock at its west end
+histogram_tile_PIN_EDGES := bottom *
+histogram_tile_CLOCK_PIN := clk bottom M5
+histogram_tile_PIN_LAYERS_HORIZONTAL := M4
+histogram_tile_PIN_LAYERS_VERTICAL := M5
+
+# Signals on M2 to M6 over the cells' M1 pins; M7 and above belong to the top
+histogram_tile_SIGNAL_LAYERS := M2-M6
+histogram_tile_CLOCK_LAYERS := M2-M6
+
+# Grid: M5 and M6 straps (layer width spacing pitch offset), supply pins on M6
+histogram_tile_GRID_STRAPS := M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513
+histogram_tile_GRID_PIN_LAYERS := M6
+histogram_tile_GRID_CONNECTS := M1 M2 0 M2 M5 0 M5 M6 0
+histogram_tile_BUMP_GRID :=
+histogram_tile_MACRO_GRIDS :=
+
+# Placement
+histogram_tile_PLACE_DENSITY := 0.66
+
+# Scan: chains per clock, and the chain lists of hardened blocks inside
+histogram_tile_SCAN_CHAINS := clk 8
+histogram_tile_BLOCK_SCAN_CHAINS :=
+histogram_tile_SCAN_EXCLUDE :=
+
+# Views for the top, from the placed tile
+histogram_tile_VIEW_SDC := constraints/histogram_tile_common.sdc
+histogram_tile_VIEW_PERIOD := 941.176

@@ -1,0 +1,78 @@
+# Power grid: M1/M2 rails under the rows and straps above them. At the top,
+# M8 and M9 follow the bump checkerboard, and the macros and tiles join the
+# grid through their own supply pins.
+
+source [file join [file dirname [info script]] read.tcl]
+check_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $env(GRID_PIN_LAYERS)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach {layer width spacing pitch offset} $env(GRID_STRAPS) {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+# Bump straps: every bump row and column carries a VDD and a VSS strap, both
+# under the 16 um pads, since the checkerboard alternates along each of them.
+# Bump centres sit at half a pitch from the die's lower left corner.
+if {[llength $env(BUMP_GRID)]} {
+  lassign $env(BUMP_GRID) bump_pitch strap_width strap_separation
+  set core [$block getCoreArea]
+  set core_x [expr {double([$core xMin]) / $dbu}]
+  set core_y [expr {double([$core yMin]) / $dbu}]
+  set spacing [expr {$strap_separation - $strap_width}]
+  set first [expr {$bump_pitch / 2.0 - $strap_separation / 2.0}]
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $spacing -pitch $bump_pitch \
+    -offset [expr {$first - $core_x}] -starts_with POWER
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $spacing -pitch $bump_pitch \
+    -offset [expr {$first - $core_y}] -starts_with POWER
+}
+
+# Layer pairs to connect, each with its cut pitch or 0 for the default
+proc connect_layers {grid connects} {
+  foreach {lower upper cut_pitch} $connects {
+    if {$cut_pitch > 0} {
+      add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch [list $cut_pitch $cut_pitch]
+    } else {
+      add_pdn_connect -grid $grid -layers [list $lower $upper]
+    }
+  }
+}
+connect_layers core $env(GRID_CONNECTS)
+
+# Macros: master, halo, then the layer pairs that join its pins to the grid
+foreach {master halo connects} $env(MACRO_GRIDS) {
+  define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE \
+    -halo [list $halo $halo $halo $halo]
+  connect_layers $master $connects
+}
+
+pdngen
+
+# Every supply pin on its net, every net a connected grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are unconnected"
+}
+
+write_db $build/3_pdn.odb

@@ -1,0 +1,58 @@
+# Column rasterizer top: 16 SRAM macros and eight placed histogram tiles
+
+rasterizer_RTL := rtl/rasterizer_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv \
+  rtl/sram_256x256.sv rtl/acq_input.sv rtl/async_fifo.sv rtl/reset_control.sv rtl/write_control.sv \
+  rtl/corner_buffer.sv rtl/read_sequencer.sv rtl/broadcast.sv rtl/histogram_tile.sv \
+  rtl/drain_merge.sv rtl/mbist.sv rtl/status_counters.sv rtl/jtag_tap.sv rtl/rasterizer.sv
+rasterizer_SDC := constraints/rasterizer_func.sdc
+rasterizer_SDC_DEPS := constraints/rasterizer_common.sdc
+rasterizer_RESETS := rst_n acq_rst_n jtag_trst_n
+
+# The tile is a hardened block here: a black box in synthesis, its abstract
+# and slow view from the placed tile in layout
+rasterizer_BLACKBOXES := histogram_tile
+rasterizer_SYNTH_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib
+rasterizer_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/histogram_tile/histogram_tile.lef
+rasterizer_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/histogram_tile/histogram_tile_ss.lib
+
+# Slow corner libraries; repair may take SLVT, up to 32% of cells
+rasterizer_VTS := RVT LVT SLVT
+
+# Floorplan: die from the tile and SRAM arrangement (flow/macro_arrangement.tcl),
+# spaces in um from the core edge, channels between tiles at most 10 um
+rasterizer_CORE_MARGIN := 2.16
+rasterizer_CORE_UTILIZATION :=
+rasterizer_CORE_ASPECT :=
+rasterizer_ARRANGEMENT := tile_channel 10 sram_channel 20 sram_row_gap 4 spine 40 \
+  west 15 east 10 south 4 north 4
+rasterizer_MACRO_HALO := 2
+
+# Acquisition, test and clock pins west, the clock at the southwest corner;
+# histogram pins east
+rasterizer_PIN_EDGES := left {clk rst_n acq_* jtag_* scan_* test_mode} right {hist_*}
+rasterizer_CLOCK_PIN := clk left M4
+rasterizer_PIN_LAYERS_HORIZONTAL := M4 M6
+rasterizer_PIN_LAYERS_VERTICAL := M5
+
+# Signals up to M7, over the tiles on M7 only; M8 and M9 carry supply alone
+rasterizer_SIGNAL_LAYERS := M2-M7
+rasterizer_CLOCK_LAYERS := M2-M7
+
+# Grid: M5 and M6 straps as in the tile where cells stand, M7 straps in VDD
+# and VSS pairs 5.4 um apart, so each crosses every M6 strap of a tile.
+# M8 and M9 from the 50 um bump checkerboard (pitch, strap width, distance of
+# the VDD and VSS straps under one pad), supply pins on M9.
+rasterizer_GRID_STRAPS := M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 4.856 10.8 2.7
+rasterizer_BUMP_GRID := 50 1.6 6
+rasterizer_GRID_PIN_LAYERS := M9
+rasterizer_GRID_CONNECTS := M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.114
+rasterizer_MACRO_GRIDS := fakeram7_256x256 2 {M4 M5 0 M5 M6 0 M6 M7 0.078} histogram_tile 2 {M6 M7 0.078}
+
+# Placement
+rasterizer_PLACE_DENSITY := 0.6
+
+# Scan: 15 chains in clk through the top's flops and the tiles' chains, one
+# in acq_clk; synchronizers and the test access port stay out
+rasterizer_SCAN_CHAINS := clk 15 acq_clk 1
+rasterizer_BLOCK_SCAN_CHAINS := histogram_tile $(BUILD)/histogram_tile/scan_chains.txt
+rasterizer_SCAN_EXCLUDE := sync_bit reset_sync jtag_tap

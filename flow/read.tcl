@@ -1,0 +1,55 @@
+# Libraries, constraints and the previous stage's design, for every stage
+
+set platform $env(PLATFORM_DIR)
+set build $env(BUILD_DIR)
+set_thread_count $env(THREADS)
+
+if {[string match *.odb $env(STAGE_INPUT)]} {
+  read_db $env(STAGE_INPUT)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Slow corner libraries, the macros' views last
+foreach lib $env(LIBS) {
+  read_liberty $lib
+}
+
+if {![string match *.odb $env(STAGE_INPUT)]} {
+  read_verilog $env(STAGE_INPUT)
+  link_design -hier $env(LEVEL)
+}
+
+read_sdc $env(SDC)
+source $platform/setRC.tcl
+set_dont_use $env(DONT_USE)
+if {[string match *.odb $env(STAGE_INPUT)]} {
+  set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+}
+
+# A stage refuses to go on with a timing endpoint that no constraint reaches.
+# Stages call it where every scan input is connected. Each gap is a line
+# "Warning: There are N ..." followed by the objects.
+proc check_constraints {} {
+  set report $::build/check_setup.txt
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock \
+    -unconstrained_endpoints -loops -generated_clocks > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^Warning: There (is|are) .*$} $text]} {
+    puts $text
+    error "constraints leave gaps, see $report"
+  }
+}
+
+# Checks of the tool set's own for the end of the stage
+if {$env(STAGE_HOOK) ne ""} {
+  source $env(STAGE_HOOK)
+}

@@ -1,0 +1,108 @@
+# Column rasterizer, top level: sign-off configuration
+include = "signoff/rasterizer.limits.toml"
+design = "designs/rasterizer.json"
+patience = 3
+
+[files]
+synth = "build/rasterizer/1_synth.v"
+def = "build/rasterizer/final.def"
+gds = "build/rasterizer/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rasterizer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rasterizer_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rasterizer_mbist.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "histogram_tile"
+lef = "build/histogram_tile/histogram_tile.lef"
+gds = "build/histogram_tile/final.gds"
+lib = { slow = "build/histogram_tile/histogram_tile_ss.lib", typical = "build/histogram_tile/histogram_tile_tt.lib", fast = "build/histogram_tile/histogram_tile_ff.lib" }
+
+# Test access port: 4 ns of its 10 ns period outside the block in each direction
+[[timing.port]]
+name = "jtag_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports in shift: 4 ns of the 10 ns period outside the block
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports outside shift: 40% of the capturing clock's period outside, acq_clk
+# for chain 15 and clk for the others
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.512]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.512]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3765]
+output_ns = [0.0, 0.3765]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Stream ports in shift keep their functional budgets
+[[timing.port]]
+name = "acq_t*"
+modes = ["shift"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.51]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "hist_t*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Clocks, resets and the remaining test pins: driver and load only
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
