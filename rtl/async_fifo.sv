@@ -114,7 +114,7 @@ module async_fifo #(
     end
   end
 
-  no_overflow: assert property (@(posedge write_clk) disable iff (!write_rst_n)
+  no_overflow: assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1)
     write_valid |-> write_level < POINTER_WIDTH'(DEPTH));
 
 endmodule

@@ -295,12 +295,12 @@ module corner_buffer
   end
 
   // Checks
-  enabled_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  enabled_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !access_mbist |-> $countones(access_enable) <= ENABLED_LIMIT);
 
   compare_in_time: assert property (@(posedge clk) COMPARE_LATENCY <= MBIST_LATENCY);
 
-  halves_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  halves_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !mbist_active |-> !(write_valid & read_valid & (write_half == read_half)));
 
 endmodule

@@ -227,16 +227,16 @@ module drain_merge
   assign in_flight = UNSENT_BITS'(drain_advance) + UNSENT_BITS'(tile_advance) + UNSENT_BITS'(count_valid)
                    + UNSENT_BITS'(merge_valid);
 
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     merge_valid & (stored == STORED_BITS'(STORAGE)) |-> move);
 
-  credit_balance: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_balance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     32'(space) + 32'(in_flight) + 32'(stored) + 32'(hist_tvalid) == CAPACITY);
 
-  one_pending_load: assert property (@(posedge clk) disable iff (!rst_n)
+  one_pending_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue_last |-> delay == 0);
 
-  group_drained_on_open: assert property (@(posedge clk) disable iff (!rst_n)
+  group_drained_on_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     open_group |-> unsent == UNSENT_BITS'(advance));
 
   // Load check
@@ -262,10 +262,10 @@ module drain_merge
     end
   end
 
-  shadow_load_after_drain: assert property (@(posedge clk) disable iff (!rst_n)
+  shadow_load_after_drain: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     load_edge |-> bins_sent == UNSENT_BITS'(BINS));
 
-  no_extra_advance: assert property (@(posedge clk) disable iff (!rst_n)
+  no_extra_advance: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bins_sent <= UNSENT_BITS'(BINS));
 
 endmodule

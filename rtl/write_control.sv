@@ -331,20 +331,20 @@ module write_control
   end
 
   // Checks
-  take_only_offered: assert property (@(posedge clk) disable iff (!rst_n) read_take |-> half_full[head_half]);
+  take_only_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_take |-> half_full[head_half]);
 
-  release_only_taken: assert property (@(posedge clk) disable iff (!rst_n)
+  release_only_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_release |-> half_reading[release_half]);
 
-  no_write_into_read: assert property (@(posedge clk) disable iff (!rst_n)
+  no_write_into_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_valid |-> !half_reading[write_half]);
 
   // The self-test starts only once the reader has released every full half, so it finds the
   // queue empty and leaves it so for the restart.
-  empty_during_self_test: assert property (@(posedge clk) disable iff (!rst_n)
+  empty_during_self_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mbist_active |-> half_full == 2'b00 && half_reading == 2'b00 && fill_count == '0);
 
-  halves_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  halves_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     half_full == 2'b11 |-> fill_half == head_half);
 
 endmodule
