@@ -4,12 +4,44 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
+SIGNOFF_JOBS ?= 4
 
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include tools/eqcheck.mk
 
-.PHONY: help
+LEVELS_TOP_LAST := histogram_tile rasterizer
+
+.PHONY: help ci ci-function ci-early signoff signoff-levels
+
 help:
-	@echo "targets: bench place signoff"
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make place      both levels to detailed placement"
+	@echo "make layout     both levels to GDS"
+	@echo "make ci         what continuous integration runs (about 20 minutes)"
+	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
+
+# Sign-off groups on the sources alone: lock, design description, bench and mutants
+ci-function:
+	@for level in $(LEVELS_TOP_LAST); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci_$$level || exit 1; \
+	done
+
+# Constraints and taps of every level on its placed layout
+ci-early: place
+	@for level in $(LEVELS_TOP_LAST); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/7_place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early_$$level || exit 1; \
+	done
+
+ci: ci-function place equiv ci-early checks checks-selftest equiv-selftest
+
+# Whole sign-off of each level on its final layout, tile first, then the own checks
+signoff: layout
+	@for level in $(LEVELS_TOP_LAST); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level; \
+	done
+	$(MAKE) checks xcheck scan-shift

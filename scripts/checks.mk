@@ -1,0 +1,161 @@
+# The project's own checks of the placed levels, after `make place`: floorplan and
+# scan targets, threshold flavours, a four-state run and a scan shift run
+
+-include tools/checks_tools.mk
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_THREADS ?= 4
+CHECKS_LEVELS := histogram_tile rasterizer
+CHECKS_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+CHECKS_OPENROAD = openroad -exit -no_splash -threads $(CHECKS_THREADS)
+
+# Verdict lines of a check's log
+CHECKS_VERDICTS := grep -E '^(PASS|FAIL|INFO) |^[a-z_]+: .*(checks passed|checks failed|input missing)'
+
+# Inputs and flow settings of level $(1), as the checks read them
+checks_settings = LEVEL=$(1) PLATFORM_DIR='$(CHECKS_PLATFORM)' DEF='$(BUILD)/$(1)/7_place.def' \
+  MACRO_LEFS='$($(1)_MACRO_LEFS)' NETLIST='$(BUILD)/$(1)/1_synth.v' \
+  SCAN_LISTING='$(BUILD)/$(1)/scan_chains.txt' SIGNAL_LAYERS='$($(1)_SIGNAL_LAYERS)' \
+  CLOCK_LAYERS='$($(1)_CLOCK_LAYERS)' \
+  PIN_LAYERS='$($(1)_PIN_LAYERS_HORIZONTAL) $($(1)_PIN_LAYERS_VERTICAL)' \
+  MACRO_HALO='$($(1)_MACRO_HALO)' BLOCK_SCAN_CHAINS='$($(1)_BLOCK_SCAN_CHAINS)'
+
+# Floorplan, scan and threshold checks of level $(1); both run before the verdict
+define checks_level
+.PHONY: checks-$(1)
+checks-$(1):
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@status=0; \
+	for script in check_floorplan check_vt; do \
+	  $(call checks_settings,$(1)) $(CHECKS_OPENROAD) scripts/$$$$script.tcl \
+	    > $(CHECKS_BUILD)/$(1)/$$$$script.log 2>&1 || status=1; \
+	  $(CHECKS_VERDICTS) $(CHECKS_BUILD)/$(1)/$$$$script.log; \
+	done; \
+	exit $$$$status
+endef
+
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_level,$(level))))
+
+.PHONY: checks xcheck xcheck-rtl xcheck-netlist scan-shift checks-selftest
+
+checks:
+	@status=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  $(MAKE) --no-print-directory checks-$$level || status=1; \
+	done; \
+	exit $$status
+
+# Four-state runs of the top, on the RTL and on its synthesized netlist
+xcheck:
+	@status=0; \
+	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist || status=1; \
+	exit $$status
+
+xcheck-rtl:
+	@XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck rtl --out $(CHECKS_BUILD)/xcheck
+
+xcheck-netlist:
+	@XCHECK_SIM_NETLIST='$(XCHECK_SIM_NETLIST)' scripts/xcheck netlist \
+	  --netlist $(BUILD)/rasterizer/1_synth.v --out $(CHECKS_BUILD)/xcheck
+
+# Clocks of a chain setting such as "clk 15 acq_clk 1"
+checks_clocks = $(if $(1),$(firstword $(1)) $(call checks_clocks,$(wordlist 3,$(words $(1)),$(1))))
+
+# Scan shift through every chain of the placed levels; the top takes the placed tile
+scan-shift:
+	@scripts/scan_shift --level histogram_tile --def $(BUILD)/histogram_tile/7_place.def \
+	  --chains $(BUILD)/histogram_tile/scan_chains.txt --clocks '$(call checks_clocks,$(histogram_tile_SCAN_CHAINS))' \
+	  --out $(CHECKS_BUILD)/scan/histogram_tile
+	@scripts/scan_shift --level rasterizer --def $(BUILD)/rasterizer/7_place.def \
+	  --chains $(BUILD)/rasterizer/scan_chains.txt --clocks '$(call checks_clocks,$(rasterizer_SCAN_CHAINS))' \
+	  --macro-lefs '$(rasterizer_MACRO_LEFS)' --blocks $(CHECKS_BUILD)/scan/histogram_tile/histogram_tile.v \
+	  --models tb/fakeram7_256x256.sv --out $(CHECKS_BUILD)/scan/rasterizer
+
+# Self-test: each check fails on bad inputs from tests/cases, with the expected message
+CHECKS_SELFTEST := $(CHECKS_BUILD)/selftest
+CHECKS_TILE := $(BUILD)/histogram_tile
+CHECKS_TOP := $(BUILD)/rasterizer
+
+# $(1) name, $(2) level, $(3) fault of tests/cases/floorplan_faults.tcl
+checks_bad_def = PLATFORM_DIR='$(CHECKS_PLATFORM)' MACRO_LEFS='$($(2)_MACRO_LEFS)' DEF='$(BUILD)/$(2)/7_place.def' \
+  FAULT=$(3) OUT=$(CHECKS_SELFTEST)/$(1).def $(CHECKS_OPENROAD) tests/cases/floorplan_faults.tcl > $(CHECKS_SELFTEST)/$(1).generate.log 2>&1
+
+# $(1) name, $(2) level, $(3) messages, $(4) further settings
+checks_expect_floorplan = scripts/expect_failure $(1) $(CHECKS_SELFTEST)/$(1).log $(3) -- \
+  env $(call checks_settings,$(2)) $(4) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: checks-selftest-floorplan checks-selftest-vt checks-selftest-xcheck checks-selftest-scan
+
+checks-selftest:
+	@rm -rf $(CHECKS_SELFTEST)
+	@status=0; \
+	for part in floorplan vt xcheck scan; do \
+	  $(MAKE) --no-print-directory checks-selftest-$$part || status=1; \
+	done; \
+	exit $$status
+
+# Floorplan and scan targets: one fault a run, tile first
+checks-selftest-floorplan:
+	@mkdir -p $(CHECKS_SELFTEST)
+	@status=0; \
+	$(call checks_bad_def,tile_clock_east,histogram_tile,clock_east); \
+	$(call checks_expect_floorplan,tile_clock_east,histogram_tile,'FAIL clock pin',DEF=$(CHECKS_SELFTEST)/tile_clock_east.def) || status=1; \
+	$(call checks_bad_def,tile_pin_north,histogram_tile,pin_north); \
+	$(call checks_expect_floorplan,tile_pin_north,histogram_tile,'FAIL signal pins',DEF=$(CHECKS_SELFTEST)/tile_pin_north.def) || status=1; \
+	$(call checks_bad_def,tile_outline,histogram_tile,outline_square); \
+	$(call checks_expect_floorplan,tile_outline,histogram_tile,'FAIL outline',DEF=$(CHECKS_SELFTEST)/tile_outline.def) || status=1; \
+	$(call checks_bad_def,tile_core,histogram_tile,core_trimmed); \
+	$(call checks_expect_floorplan,tile_core,histogram_tile,'FAIL utilization',DEF=$(CHECKS_SELFTEST)/tile_core.def) || status=1; \
+	$(call checks_expect_floorplan,tile_layers,histogram_tile,'FAIL routing layers',SIGNAL_LAYERS=M2-M7) || status=1; \
+	$(call checks_bad_def,tile_supply,histogram_tile,supply_low); \
+	$(call checks_expect_floorplan,tile_supply,histogram_tile,'FAIL supply pins',DEF=$(CHECKS_SELFTEST)/tile_supply.def) || status=1; \
+	python3 tests/cases/scan_listing_faults.py unbalanced $(CHECKS_TILE)/scan_chains.txt $(CHECKS_SELFTEST)/tile_unbalanced.txt; \
+	$(call checks_expect_floorplan,tile_unbalanced,histogram_tile,'FAIL scan balance',SCAN_LISTING=$(CHECKS_SELFTEST)/tile_unbalanced.txt) || status=1; \
+	$(call checks_bad_def,top_halves,rasterizer,halves_swapped); \
+	$(call checks_expect_floorplan,top_halves,rasterizer,'FAIL macro rows',DEF=$(CHECKS_SELFTEST)/top_halves.def) || status=1; \
+	$(call checks_bad_def,top_unmirrored,rasterizer,macro_unmirrored); \
+	$(call checks_expect_floorplan,top_unmirrored,rasterizer,'FAIL macro orientation' 'not on its east side',DEF=$(CHECKS_SELFTEST)/top_unmirrored.def) || status=1; \
+	$(call checks_bad_def,top_tile_channel,rasterizer,tile_channel); \
+	$(call checks_expect_floorplan,top_tile_channel,rasterizer,'FAIL tile channels' 'FAIL tile rows',DEF=$(CHECKS_SELFTEST)/top_tile_channel.def) || status=1; \
+	$(call checks_bad_def,top_halo,rasterizer,halo_intruder); \
+	$(call checks_expect_floorplan,top_halo,rasterizer,'FAIL keep-outs',DEF=$(CHECKS_SELFTEST)/top_halo.def) || status=1; \
+	$(call checks_bad_def,top_hist_west,rasterizer,hist_west); \
+	$(call checks_expect_floorplan,top_hist_west,rasterizer,'FAIL pin sides',DEF=$(CHECKS_SELFTEST)/top_hist_west.def) || status=1; \
+	$(call checks_bad_def,top_clock_north,rasterizer,clock_north); \
+	$(call checks_expect_floorplan,top_clock_north,rasterizer,'FAIL clock pin',DEF=$(CHECKS_SELFTEST)/top_clock_north.def) || status=1; \
+	$(call checks_expect_floorplan,top_layers,rasterizer,'FAIL routing layers',PIN_LAYERS='M4 M8') || status=1; \
+	python3 tests/cases/scan_listing_faults.py renamed_flop $(CHECKS_TOP)/scan_chains.txt $(CHECKS_SELFTEST)/top_renamed.txt; \
+	$(call checks_expect_floorplan,top_renamed,rasterizer,'FAIL scan listing',SCAN_LISTING=$(CHECKS_SELFTEST)/top_renamed.txt) || status=1; \
+	python3 tests/cases/scan_listing_faults.py dropped_chain $(CHECKS_TOP)/scan_chains.txt $(CHECKS_SELFTEST)/top_dropped.txt; \
+	$(call checks_expect_floorplan,top_dropped,rasterizer,'FAIL scan chains per clock' 'FAIL scan coverage',SCAN_LISTING=$(CHECKS_SELFTEST)/top_dropped.txt) || status=1; \
+	python3 tests/cases/scan_listing_faults.py tile_flops_dropped $(CHECKS_TOP)/scan_chains.txt $(CHECKS_SELFTEST)/top_tile_flops.txt; \
+	$(call checks_expect_floorplan,top_tile_flops,rasterizer,'FAIL scan coverage' 'flops of u_tile_3',SCAN_LISTING=$(CHECKS_SELFTEST)/top_tile_flops.txt) || status=1; \
+	python3 tests/cases/scan_listing_faults.py synchronizer_end $(CHECKS_TOP)/scan_chains.txt $(CHECKS_SELFTEST)/top_synchronizer.txt $(CHECKS_TOP)/7_place.def; \
+	$(call checks_expect_floorplan,top_synchronizer,rasterizer,'FAIL scan exclusions' 'FAIL chain ends',SCAN_LISTING=$(CHECKS_SELFTEST)/top_synchronizer.txt) || status=1; \
+	$(call checks_expect_floorplan,missing_def,histogram_tile,'FAIL input',DEF=$(CHECKS_SELFTEST)/none.def) || status=1; \
+	exit $$status
+
+# Threshold flavours: two cells in five of the tile turned SLVT
+checks-selftest-vt:
+	@mkdir -p $(CHECKS_SELFTEST)
+	@python3 tests/cases/slvt_heavy.py $(CHECKS_TILE)/7_place.def $(CHECKS_SELFTEST)/tile_slvt.def > /dev/null; \
+	scripts/expect_failure tile_slvt $(CHECKS_SELFTEST)/tile_slvt.log 'FAIL slvt share' -- \
+	  env $(call checks_settings,histogram_tile) DEF=$(CHECKS_SELFTEST)/tile_slvt.def $(CHECKS_OPENROAD) scripts/check_vt.tcl
+
+# Four-state run: the output FIFO level without its reset
+checks-selftest-xcheck:
+	@mkdir -p $(CHECKS_SELFTEST)
+	@sed -f tests/cases/xcheck_unreset_fifo.sed rtl/drain_merge.sv > $(CHECKS_SELFTEST)/drain_merge.sv; \
+	scripts/expect_failure xcheck_unreset $(CHECKS_SELFTEST)/xcheck_unreset.log 'hist_tvalid unknown after reset' -- \
+	  env XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck rtl --name unreset --out $(CHECKS_SELFTEST)/xcheck \
+	  --replace rtl/drain_merge.sv=$(CHECKS_SELFTEST)/drain_merge.sv
+
+# Scan shift: two chains of the tile swap their tails
+checks-selftest-scan:
+	@mkdir -p $(CHECKS_SELFTEST)
+	@PLATFORM_DIR='$(CHECKS_PLATFORM)' DEF=$(CHECKS_TILE)/7_place.def SCAN_LISTING=$(CHECKS_TILE)/scan_chains.txt \
+	  OUT=$(CHECKS_SELFTEST)/tile_scan_swap.def $(CHECKS_OPENROAD) tests/cases/scan_swap.tcl > $(CHECKS_SELFTEST)/tile_scan_swap.generate.log 2>&1; \
+	scripts/expect_failure scan_swap $(CHECKS_SELFTEST)/scan_swap.log 'chains wrong' -- \
+	  scripts/scan_shift --level histogram_tile --def $(CHECKS_SELFTEST)/tile_scan_swap.def \
+	  --chains $(CHECKS_TILE)/scan_chains.txt --clocks clk --out $(CHECKS_SELFTEST)/scan
