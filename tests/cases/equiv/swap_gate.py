@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Bad netlist for the equivalence self-test: the first two-input AND of the
-netlist becomes an OR of the same size and flavour, with the same pins."""
+"""Bad netlist for the equivalence self-test: the first AND2 becomes an OR2."""
 
 import re
 import sys
