@@ -159,3 +159,7 @@ checks-selftest-scan:
 	scripts/expect_failure scan_swap $(CHECKS_SELFTEST)/scan_swap.log 'chains wrong' -- \
 	  scripts/scan_shift --level histogram_tile --def $(CHECKS_SELFTEST)/tile_scan_swap.def \
 	  --chains $(CHECKS_TILE)/scan_chains.txt --clocks clk --out $(CHECKS_SELFTEST)/scan
+
+# IR-drop feed points of the top, from the bump checkerboard over its M9 straps
+signoff/rasterizer_bumps.toml: scripts/bump_sources.py $(BUILD)/rasterizer/7_place.def
+	python3 scripts/bump_sources.py $(BUILD)/rasterizer/7_place.def $@

@@ -1,5 +1,5 @@
 # Column rasterizer, top level: sign-off configuration
-include = "signoff/rasterizer.limits.toml"
+include = ["signoff/rasterizer.limits.toml", "signoff/rasterizer_bumps.toml"]
 design = "designs/rasterizer.json"
 patience = 3
 
