@@ -7,9 +7,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176}
+    {
+      "port": "clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rasterizer_tb",
     "files": [
@@ -36,13 +44,26 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rasterizer_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/histogram_tile.mk", "sdc": ["constraints/histogram_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/histogram_tile.mk",
+    "sdc": [
+      "constraints/histogram_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
