@@ -20,21 +20,21 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
        enabled by "hit or first" add the held hit register 56 more times.
      - high
      - Valid qualifies every counter and shadow enable at the counter stage.
-     - @R1
+     - ``test=random`` (batch lengths 1, 200 and 256, random ``hist_tready``)
    * - R2
      - If the shadow loads only after its last bin has left, a group takes 257 cycles and a batch
        8,224.
      - medium
      - The shadow loads on the edge on which the last bin leaves, load first; output FIFO depth
        derived from the drain round trip.
-     - @R2
+     - ``test=workload`` (batch_cycles 8,192); assertion ``shadow_load_after_drain`` in ``drain_merge``
    * - R3
      - With ``jtag_tck`` stopped and ``jtag_trst_n`` low, a synchronously reset TAP powers up with a
        random start bit and runs the self-test after ``rst_n``.
      - high
      - The TAP clears asynchronously on ``jtag_trst_n``; the self-test starts only on a rising edge of
        the synchronized start bit after a low seen since ``rst_n``.
-     - @R3
+     - ``test=self_test_reset`` (``jtag_tck`` stopped through and after ``rst_n``)
    * - R4
      - A self-test started mid-batch overwrites both halves, and the reader and writer resume on
        destroyed contents.
@@ -42,114 +42,114 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - On start the input stops at a packet boundary, the collecting batch is discarded and counted,
        complete batches are sent, the output empties, the self-test runs, and both halves are empty
        on done.
-     - @R4
+     - ``test=self_test`` (start at each phase of traffic)
    * - R5
      - A core reset alone zeroes the read pointer while the write pointer stays at 13, so the reader
        sees 13 entries in an 8-entry FIFO.
      - high
      - Either reset clears both pointers, both synchronizers, ``acq_input`` and the parser;
        ``acq_tready`` stays low until both domains are out of reset; minimum reset lengths derived.
-     - @R5
+     - ``test=reset_core``, ``test=reset_input`` (FIFO occupancy 0 to 8)
    * - R6
      - The writer runs a batch ahead, so a new offset or length would apply to the rest of the batch
        being read. Clear was stated two ways.
      - medium
      - A descriptor per half holds length and offset; clear acts when parsed, the other fields from
        the next batch.
-     - @R6
+     - ``test=random``, ``test=clear``
    * - R7
      - A registered ``acq_tready`` stays high for two acquisition edges after ``rst_n`` falls, and beats
        are accepted by logic in reset.
      - medium
      - ``acq_tready`` falls from an ``acq_clk`` register no later than the logic behind it enters
        reset, and that logic resets after it (see S2, which replaced the asynchronous path).
-     - @R7
+     - ``test=reset_core``, ``test=reset_minimum``; assertion ``read_side_reset_after_ready``
    * - R8
      - At about 1.2 W/mm2 each bump carries 9.5 mA, and the top's drop is about 2.0% against a 1.6%
        share.
      - high
      - Split changed to 2.0% at the top and 0.4% in the tile; bumps feed through their 16 um pads;
        wide M8 and M9 straps.
-     - @R8
+     - ``signoff`` ir at both levels and the per-instance report (not run yet)
    * - R9
      - Adding 4 mW to every macro on top of its own clock power gives 112 mW of SRAM power against
        about 15 mW.
      - medium
      - Each macro's clock is gated by its enable, and 1 mW is added per macro.
-     - @R9
+     - ``signoff`` power, with ``macro_mw`` from the specification (not run yet)
    * - R10
      - About 650 um from the corner to the farthest tile pin costs 325 ps with RVT repeaters, and
        595 ps of insertion fails.
      - medium
      - LVT or SLVT clock cells on M6 and M7 with double width and spacing, a trunk to the spine's
        middle, then a balanced tree; 300 ps to the tile pin and 260 ps inside.
-     - @R10
+     - ``signoff`` clocks at each level; the flat skew and insertion script (not written yet)
    * - R11
      - The size check allows 1.5 times ``cells``, three times the estimate.
      - medium
      - None: ``cells`` is twice the estimate on purpose, because synthesis settings move the count by
        half. The floorplan follows the synthesized tile instead.
-     - @R11
+     - ``runs/runs.csv`` rows tile-1 and top-2 (first synthesis)
    * - R12
      - Scan chains cannot be balanced within 10% if each chain holds one domain: about 1,200
        ``acq_clk`` flops against 43,000 ``clk`` flops.
      - medium
      - 15 ``clk`` chains balanced within 10%, one ``acq_clk`` chain.
-     - @R12
+     - ``make checks`` (chain balance) and ``make scan-shift``
    * - L1
      - STATUS counters read from ``jtag_tck`` can be seen half updated.
      - low
      - Snapshot with a request and acknowledge handshake.
-     - @L1
+     - ``test=malformed`` (STATUS read over the test access port)
    * - L2
      - Malformed configuration packets were undefined.
      - low
      - Several beats, batch length 0 or above 256: dropped and counted.
-     - @L2
+     - ``test=malformed``
    * - L3
      - Tile views with ``scan_en`` held hide shift paths into the tiles.
      - low
      - Views keep ``scan_en`` free.
-     - @L3
+     - ``flow/views.tcl``; ``signoff`` levels at the top
    * - L4
      - Span ends and output order were open.
      - low
      - Span is low to high inclusive; exactly 32 x BINS beats a batch in a stated order.
-     - @L4
+     - every bench run (the scoreboard checks every beat and ``hist_tlast``)
    * - L5
      - The half merge at the spine's west end adds about 100 ps to the longest read path.
      - low
      - The merge sits at the middle of the spine.
-     - @L5
+     - ``runs/top-1.rst``; ``make checks`` (floorplan)
    * - L6
      - Macro inputs need about 50 ps of hold.
      - low
      - The pin channels leave room for delay cells, and the input registers sit there.
-     - @L6
+     - ``signoff`` slack, hold at the fast corner at the top
    * - S1
      - Static IR averages SRAM activity over the run, so no macro is ever analysed at 4 mW, although
        the reader stays on one macro for 1,024 cycles and the self-test runs all 16.
      - medium
-     - @S1fix
-     - @S1
+     - IR is also analysed with all 16 macros at 4 mW, which covers the self-test too.
+     - Own IR run with every macro at 4 mW (not run yet)
    * - S2
      - An asynchronous assertion of ``acq_tready``'s gate violates the decimator's setup, and an
        asynchronous reset copy can advance the waveform count while suppressing the last write.
      - high
      - Resets assert and release synchronously in every domain; ``acq_tready`` falls first from an
        ``acq_clk`` register, and the logic behind it resets afterwards.
-     - @S2
+     - ``test=reset_core``, ``test=reset_minimum``; assertion ``read_side_reset_after_ready``
    * - S3
      - Batch length 64: a clear discards the waiting batch that was to move the previous batch's last
        group out of the counters, so that group never drains.
      - high
      - The shadow loads on the read tagged last, so no later batch is needed to move a group, and no
        end-of-batch marker exists.
-     - @S3
+     - ``test=clear`` (clear while a group of the batch being sent is still in the counters)
    * - S4
      - A self-test start with a full batch waiting either loses it uncounted or waits forever for a
        group that no marker moves.
      - high
      - After a start the reader sends every complete batch; the self-test begins once the final
        ``hist_tlast`` is taken. Load on last removes the hang.
-     - @S4
+     - ``test=self_test`` (start with a full batch waiting)
