@@ -604,6 +604,9 @@ module rasterizer_tb;
       start_seen_low = 0;
     end else begin
       rst_n = 1'b1;
+      // The design's own assertions are off from power-up until the first release, because from
+      // a random start they see state that the reset has not yet reached.
+      $asserton;
       scoreboard.reset_core();
       batch_beat = 0;
       if (!start_bit)
@@ -1499,6 +1502,7 @@ module rasterizer_tb;
     scan_in = '0;
 
     // Power-up: every reset pin falls before the first clock edge
+    $assertoff;
     #(0.001ns);
     rst_n = 1'b0;
     acq_rst_n = 1'b0;
