@@ -12,5 +12,15 @@ set stage_checks {
   place_global {clocked}
   scan_stitch {clocked timed}
   place_detail {clocked timed power_grid placement}
+  cts {clocked timed power_grid placement}
+  route {clocked timed power_grid placement routed}
+  finish {clocked timed power_grid placement routed}
+}
+
+# From the clock tree on, a stage loads a slow and a fast corner. The end
+# checks then name no corner and read the first, the slow one, which laypnr
+# reports as STA-1556; the stages report hold at the fast corner themselves.
+if {[info exists env(FAST_LIBS)]} {
+  check_run -allow STA-1556
 }
 check_run [dict get $stage_checks $env(STAGE)]

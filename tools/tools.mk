@@ -16,7 +16,13 @@ SYNTH_EFFORT ?= medium
 # functional input that the same flop drives): a block's timing view cannot
 # know that they switch together. The view keeps every arc on its own, which
 # errs on the safe side.
-PNR = $(PNR_EXE) --no-guess --allow STA-3792,STA-3793 -exit
+# STA-1122 comes with the fast corner: the platform's FF view of the RVT XOR2
+# and XNOR2 cells has a third, non-unate arc from each input that the SS view,
+# which the cells are linked to, lacks. The two arcs that both views share are
+# timed at both corners.
+# DRT-9890 names the technology LEF's density windows on M5 and Pad, which no
+# routing step holds; the design rule check of the GDS judges density.
+PNR = $(PNR_EXE) --no-guess --allow STA-3792,STA-3793,STA-1122,DRT-9890 -exit
 
 # Sourced by every layout stage once its inputs are read
 PNR_STAGE_HOOK = tools/pnr_stage.tcl
