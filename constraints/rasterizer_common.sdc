@@ -63,13 +63,14 @@ set_output_delay {*}$acq_outside -max [expr {0.4 * $acq_period}] [get_ports {sca
 set_output_delay {*}$acq_outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$acq_outside 0 [get_ports acq_rst_n]
-set_input_delay {*}$tck_outside 0 [get_ports jtag_trst_n]
-
 # The reset pins are asynchronous to every clock and pass through reset
 # synchronizers (jtag_trst_n clears the test access port directly), so they
 # keep only a bound on their wire, below one core period, and no hold check.
+# The bound counts from the pin, so their input delays name the clock alone and
+# carry none of the tree's latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock acq_clk 0 [get_ports acq_rst_n]
+set_input_delay -clock jtag_tck 0 [get_ports jtag_trst_n]
 set reset_ports [get_ports {rst_n acq_rst_n jtag_trst_n}]
 set_max_delay 900 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -1,10 +1,11 @@
-# Physical flow: synthesis, floorplan, grid, scan and placement for each level.
+# Physical flow: synthesis, floorplan, grid, scan, placement, clock tree,
+# routing and the final layout for each level.
 # A stage reruns when the content of its inputs or settings changes: its
 # stamp holds a hash of both and is rewritten only when that hash moves.
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-THREADS ?= 6
+THREADS ?= 4
 BUILD ?= build
 
 LEVELS := histogram_tile rasterizer
@@ -27,6 +28,12 @@ typical_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
   OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
   SEQ_$(vt)_TT_nldm_220123.lib))
 
+# Fillers of every flavour, so that each row is filled whatever its cells
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# The GDS is streamed in KLayout
+STREAM ?= klayout -zz -r
+
 # Cells kept out everywhere: flops without a scan twin, latches, and the
 # platform's weakest sizes, which crowd the pins
 DONT_USE := DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*
@@ -41,9 +48,10 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp $(1) changed"; fi
 endef
 
-# Settings that every layout stage of level $(1) sees
+# Settings that every layout stage of level $(1) sees. The thread count stays
+# out of them, since results do not depend on it.
 layout_settings = PLATFORM_DIR='$(PLATFORM_DIR)' LEVEL='$(1)' BUILD_DIR='$(BUILD)/$(1)' \
-  THREADS='$(THREADS)' SDC='$($(1)_SDC)' LIBS='$($(1)_LIBS)' DONT_USE='$(DONT_USE)' \
+  SDC='$($(1)_SDC)' LIBS='$($(1)_LIBS)' DONT_USE='$(DONT_USE)' \
   MACRO_LEFS='$($(1)_MACRO_LEFS)' SIGNAL_LAYERS='$($(1)_SIGNAL_LAYERS)' \
   CLOCK_LAYERS='$($(1)_CLOCK_LAYERS)' CORE_UTILIZATION='$($(1)_CORE_UTILIZATION)' \
   CORE_ASPECT='$($(1)_CORE_ASPECT)' CORE_MARGIN='$($(1)_CORE_MARGIN)' \
@@ -57,17 +65,27 @@ layout_settings = PLATFORM_DIR='$(PLATFORM_DIR)' LEVEL='$(1)' BUILD_DIR='$(BUILD
   SCAN_CHAINS='$($(1)_SCAN_CHAINS)' SCAN_EXCLUDE='$($(1)_SCAN_EXCLUDE)' \
   BLOCK_SCAN_CHAINS='$($(1)_BLOCK_SCAN_CHAINS)'
 
+# Settings of the stages from the clock tree on, which also time the fast corner
+late_settings = FAST_LIBS='$($(1)_FAST_LIBS)' CLOCK_BUFFERS='$($(1)_CLOCK_BUFFERS)' \
+  CLOCK_MAX_SLEW='$($(1)_CLOCK_MAX_SLEW)' CLOCK_MAX_SKEW='$($(1)_CLOCK_MAX_SKEW)' \
+  CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' CLOCK_TRUNK_STEP='$($(1)_CLOCK_TRUNK_STEP)' \
+  CLOCK_TRUNK_BUFFER='$($(1)_CLOCK_TRUNK_BUFFER)' \
+  CLOCK_NODE_BUFFER='$($(1)_CLOCK_NODE_BUFFER)' CLOCK_TAP_BUFFER='$($(1)_CLOCK_TAP_BUFFER)' \
+  CLOCK_PAD_BUFFER='$($(1)_CLOCK_PAD_BUFFER)' CLOCK_MACRO_LEAD='$($(1)_CLOCK_MACRO_LEAD)' \
+  HOLD_MARGIN='$($(1)_HOLD_MARGIN)' \
+  ROUTE_ADJUSTMENTS='$($(1)_ROUTE_ADJUSTMENTS)' FILL_CELLS='$(FILL_CELLS)'
+
 # One layout stage: $(1) level, $(2) stage, $(3) script, $(4) input, $(5) output,
-# $(6) further scripts that it sources
+# $(6) further scripts that it sources, $(7) further settings
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(4) $$($(1)_LAYOUT_DEPS) FORCE
 	$$(call stamp,$$@,$(4) flow/read.tcl $(3) $(6) $$(PNR_STAGE_HOOK) $$($(1)_SDC) $$($(1)_SDC_DEPS) $$($(1)_LAYOUT_DEPS),\
-	  $$(call layout_settings,$(1)))
+	  $$(call layout_settings,$(1)) $(7))
 
 $(5): $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
-	@$$(call layout_settings,$(1)) STAGE='$(2)' STAGE_INPUT='$(4)' STAGE_HOOK='$$(PNR_STAGE_HOOK)' \
+	@$$(call layout_settings,$(1)) $(7) THREADS='$(THREADS)' STAGE='$(2)' STAGE_INPUT='$(4)' STAGE_HOOK='$$(PNR_STAGE_HOOK)' \
 	  $$(PNR) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
@@ -77,7 +95,7 @@ define view_rule
 $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/views.stamp
 	@echo "$(1): $(2) view"
 	@PLATFORM_DIR='$(PLATFORM_DIR)' LEVEL='$(1)' BUILD_DIR='$(BUILD)/$(1)' THREADS='$(THREADS)' \
-	  STAGE_INPUT='$(BUILD)/$(1)/7_place.odb' VIEW_LIBS='$(3)' VIEW_CORNER=$(2) \
+	  STAGE_INPUT='$(BUILD)/$(1)/final.odb' VIEW_LIBS='$(3)' VIEW_CORNER=$(2) \
 	  VIEW_SDC='$$($(1)_VIEW_SDC)' VIEW_PERIOD='$$($(1)_VIEW_PERIOD)' \
 	  $$(PNR) flow/views.tcl > $(BUILD)/$(1)/logs/views_$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
@@ -85,7 +103,9 @@ endef
 
 define level_rules
 $(1)_LIBS := $$(call slow_libs,$$($(1)_VTS)) $$($(1)_MACRO_LIBS)
-$(1)_LAYOUT_DEPS := $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$(foreach file,$$($(1)_BLOCK_SCAN_CHAINS),$$(filter %.txt,$$(file)))
+$(1)_FAST_LIBS := $$(call fast_libs,$$($(1)_VTS)) $$($(1)_FAST_MACRO_LIBS)
+$(1)_LAYOUT_DEPS := $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_FAST_MACRO_LIBS) \
+  $$(foreach file,$$($(1)_BLOCK_SCAN_CHAINS),$$(filter %.txt,$$(file)))
 $(1)_SYNTH_LIBS := $$(call slow_libs,$$($(1)_VTS)) $$($(1)_SYNTH_MACRO_LIBS)
 
 $(BUILD)/$(1)/synth.stamp: FORCE
@@ -110,10 +130,23 @@ $(call layout_stage,$(1),place_global,flow/place_global.tcl,$(BUILD)/$(1)/4_scan
 $(call layout_stage,$(1),scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/5_global.odb,$(BUILD)/$(1)/6_stitch.odb)
 $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/6_stitch.odb ;
 $(call layout_stage,$(1),place_detail,flow/place_detail.tcl,$(BUILD)/$(1)/6_stitch.odb,$(BUILD)/$(1)/7_place.odb)
+$(call layout_stage,$(1),cts,flow/cts.tcl,$(BUILD)/$(1)/7_place.odb,$(BUILD)/$(1)/8_cts.odb,$$($(1)_CLOCK_TRUNK) flow/clock_report.tcl,$$(call late_settings,$(1)))
+$(call layout_stage,$(1),route,flow/route.tcl,$(BUILD)/$(1)/8_cts.odb,$(BUILD)/$(1)/9_route.odb,,$$(call late_settings,$(1)))
+$(call layout_stage,$(1),finish,flow/finish.tcl,$(BUILD)/$(1)/9_route.odb,$(BUILD)/$(1)/final.odb,flow/clock_report.tcl,$$(call late_settings,$(1)))
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
 
-# Abstract and timing views of the placed level, for the level above: the
+# GDS streamed from the final DEF with the platform's layer map and cell
+# layouts; a level's hardened blocks bring their own GDS
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream_gds.py $$($(1)_BLOCK_GDS)
+	@echo "$(1): GDS"
+	@PLATFORM_DIR='$(PLATFORM_DIR)' DEF='$(BUILD)/$(1)/final.def' GDS='$$@' \
+	  MACRO_LEFS='$$($(1)_MACRO_LEFS)' BLOCK_GDS='$$($(1)_BLOCK_GDS)' BLACK_BOXES='$$($(1)_GDS_BLACK_BOXES)' \
+	  $$(STREAM) flow/stream_gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+# Abstract and timing views of the routed level, for the level above: the
 # abstract comes with the slow view, each corner's view from its own session
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/7_place.odb FORCE
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
 	$$(call stamp,$$@,$$< flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_LIBS) $$($(1)_VIEW_PERIOD) $$($(1)_VTS))
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib ;
@@ -124,12 +157,12 @@ $(call view_rule,$(1),ff,$$(call fast_libs,$$($(1)_VTS)))
 .PHONY: views-$(1)
 views-$(1): $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/$(1).lef
 
-# Picture of the placed level; OpenROAD draws it, since the router draws none
-doc/images/$(1).png: $(BUILD)/$(1)/7_place.odb
+# Picture of the routed level; OpenROAD draws it, since the router draws none
+doc/images/$(1).png: $(BUILD)/$(1)/final.def flow/image.tcl
 	@mkdir -p doc/images
 	@echo "$(1): picture"
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' MACRO_LEFS='$$($(1)_MACRO_LEFS)' \
-	  STAGE_INPUT='$(BUILD)/$(1)/7_place.def' IMAGE='$$@' \
+	  STAGE_INPUT='$(BUILD)/$(1)/final.def' IMAGE='$$@' \
 	  openroad -exit flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/image.log; exit 1; }
 
@@ -138,16 +171,21 @@ image-$(1): doc/images/$(1).png
 
 # global-LEVEL ends after the stitch and its incremental global placement,
 # the first point at which every endpoint is constrained again
-.PHONY: synth-$(1) floorplan-$(1) global-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/3_pdn.odb
 global-$(1): $(BUILD)/$(1)/6_stitch.odb
-place-$(1): $(BUILD)/$(1)/7_place.odb $(if $($(1)_VIEW_SDC),views-$(1))
+place-$(1): $(BUILD)/$(1)/7_place.odb
+cts-$(1): $(BUILD)/$(1)/8_cts.odb
+route-$(1): $(BUILD)/$(1)/9_route.odb
+final-$(1): $(BUILD)/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-.PHONY: place images FORCE
+.PHONY: place views layout images FORCE
 place: $(foreach level,$(LEVELS),place-$(level))
+views: $(foreach level,$(LEVELS),$(if $($(level)_VIEW_SDC),views-$(level)))
+layout: $(foreach level,$(LEVELS),final-$(level))
 images: $(foreach level,$(LEVELS),image-$(level))
 FORCE:

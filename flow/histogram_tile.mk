@@ -44,6 +44,21 @@ histogram_tile_SCAN_CHAINS := clk 8
 histogram_tile_BLOCK_SCAN_CHAINS :=
 histogram_tile_SCAN_EXCLUDE :=
 
-# Views for the top, from the placed tile
+# Clock tree from the southwest pin in LVT buffers, the largest at the root.
+# The slew aim keeps register clock pins under 60 ps at the typical corner.
+histogram_tile_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+histogram_tile_CLOCK_MAX_SLEW := 60
+histogram_tile_CLOCK_MAX_SKEW := 20
+histogram_tile_CLOCK_TRUNK :=
+
+# Flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone
+histogram_tile_HOLD_MARGIN := 15
+
+histogram_tile_FAST_MACRO_LIBS :=
+histogram_tile_ROUTE_ADJUSTMENTS :=
+histogram_tile_BLOCK_GDS :=
+histogram_tile_GDS_BLACK_BOXES :=
+
+# Views for the top, from the routed tile
 histogram_tile_VIEW_SDC := constraints/histogram_tile_common.sdc
 histogram_tile_VIEW_PERIOD := 941.176

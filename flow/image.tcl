@@ -1,4 +1,4 @@
-# Picture of a placed level, drawn by OpenROAD from the DEF
+# Picture of a routed level, drawn by OpenROAD from the DEF
 
 set platform $env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,8 +10,11 @@ foreach lef $env(MACRO_LEFS) {
 }
 read_def $env(STAGE_INPUT)
 
-# Cells and pins over a faint grid
-save_image -width 900 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
+# Cells as they stand, without fillers and wires
+save_image -width 600 \
+  -display_option [list "Misc/Detailed view" true] \
+  -display_option [list "Instances/Physical/Fill cell" false] \
+  -display_option [list "Shape Types/Routing/*" false] \
+  -display_option [list Nets/Power false] \
+  -display_option [list Nets/Ground false] \
   $env(IMAGE)

@@ -1,10 +1,13 @@
-# Repair of slew, load and setup, the scan enable tree, detailed placement
+# Port buffers, repair of slew, load and setup, the scan enable tree, detailed placement
 # and the timing report at the slow corner with ideal clocks
 
 source [file join [file dirname [info script]] read.tcl]
 check_constraints
 
 estimate_parasitics -placement
+
+# Every port that switches gets a buffer of its own at the pin
+buffer_ports
 
 # Repair leaves the nets of ports under case analysis as they are, so scan_en
 # is freed while slew and load are repaired, to get its buffer tree, and then

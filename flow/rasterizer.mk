@@ -14,6 +14,13 @@ rasterizer_BLACKBOXES := histogram_tile
 rasterizer_SYNTH_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib
 rasterizer_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/histogram_tile/histogram_tile.lef
 rasterizer_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/histogram_tile/histogram_tile_ss.lib
+rasterizer_FAST_MACRO_LIBS := $(BUILD)/rasterizer/fakeram7_256x256_fast.lib $(BUILD)/histogram_tile/histogram_tile_ff.lib
+
+# The SRAM has a typical view only, which serves both corners. A session reads
+# a library name once, so the fast corner gets a renamed copy.
+$(BUILD)/rasterizer/fakeram7_256x256_fast.lib: $(LIB_DIR)/fakeram7_256x256.lib
+	@mkdir -p $(dir $@)
+	@sed '1s/^library(fakeram7_256x256)/library(fakeram7_256x256_fast)/' $< > $@
 
 # Slow corner libraries; repair may take SLVT, up to 32% of cells
 rasterizer_VTS := RVT LVT SLVT
@@ -34,9 +41,10 @@ rasterizer_CLOCK_PIN := clk left M4
 rasterizer_PIN_LAYERS_HORIZONTAL := M4 M6
 rasterizer_PIN_LAYERS_VERTICAL := M5
 
-# Signals up to M7, over the tiles on M7 only; M8 and M9 carry supply alone
+# Signals up to M7, over the tiles on M7 only; M8 and M9 carry supply alone.
+# Clock nets between tree buffers keep to M6 and M7.
 rasterizer_SIGNAL_LAYERS := M2-M7
-rasterizer_CLOCK_LAYERS := M2-M7
+rasterizer_CLOCK_LAYERS := M6-M7
 
 # Grid: M5 and M6 straps as in the tile where cells stand, M7 straps in VDD
 # and VSS pairs 5.4 um apart, so each crosses every M6 strap of a tile.
@@ -50,6 +58,31 @@ rasterizer_MACRO_GRIDS := fakeram7_256x256 2 {M4 M5 0 M5 M6 0 M6 M7 0.078} histo
 
 # Placement
 rasterizer_PLACE_DENSITY := 0.6
+
+# Clock: the core clock's trunk and tree (flow/clock_top.tcl), the tree
+# builder below its taps and for the acquisition and test clocks. Trunk and
+# nodes are SLVT, to reach the farthest tile pin within 300 ps.
+rasterizer_CLOCK_TRUNK := flow/clock_top.tcl
+rasterizer_CLOCK_TRUNK_STEP := 200
+rasterizer_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+rasterizer_CLOCK_NODE_BUFFER := BUFx16f_ASAP7_75t_SL
+rasterizer_CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
+rasterizer_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
+rasterizer_CLOCK_MACRO_LEAD := 55
+rasterizer_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+rasterizer_CLOCK_MAX_SLEW := 60
+rasterizer_CLOCK_MAX_SKEW := 30
+
+# Hold is repaired with a few ps in hand for extraction. SRAM inputs need about
+# 50 ps of hold, which the repair reads from the macro's view; the SRAMs are
+# clocked ahead of their input registers for it.
+rasterizer_HOLD_MARGIN := 4
+
+rasterizer_ROUTE_ADJUSTMENTS :=
+
+# The tiles' GDS goes into the top's; the SRAMs stay black boxes
+rasterizer_BLOCK_GDS := $(BUILD)/histogram_tile/final.gds
+rasterizer_GDS_BLACK_BOXES := fakeram7_256x256
 
 # Scan: 15 chains in clk through the top's flops and the tiles' chains, one
 # in acq_clk; synchronizers and the test access port stay out

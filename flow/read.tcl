@@ -16,9 +16,20 @@ if {[string match *.odb $env(STAGE_INPUT)]} {
   }
 }
 
-# Slow corner libraries, the macros' views last
-foreach lib $env(LIBS) {
-  read_liberty $lib
+# Slow corner libraries, the macros' views last. From the clock tree on, the
+# stages time the fast corner too, for hold.
+if {[info exists env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $env(LIBS) {
+    read_liberty $lib
+  }
 }
 
 if {![string match *.odb $env(STAGE_INPUT)]} {
@@ -26,7 +37,12 @@ if {![string match *.odb $env(STAGE_INPUT)]} {
   link_design -hier $env(LEVEL)
 }
 
+# Behind the clock tree, port budgets count from its mean arrival
+set ::clock_tree_built [expr {[info exists env(FAST_LIBS)] && $env(STAGE) ne "cts"}]
 read_sdc $env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use $env(DONT_USE)
 if {[string match *.odb $env(STAGE_INPUT)]} {

@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed block, for the level above. One corner
+# Abstract and timing view of a routed block, for the level above. One corner
 # a session: with several loaded, every view would take the slow corner's
 # clock-to-output.
 
@@ -12,11 +12,14 @@ foreach lib $env(VIEW_LIBS) {
 }
 
 # The view's constraints leave out the driving cells, which would count into
-# every arc, and leave scan_en free, so that the top times shift arcs too
+# every arc, and leave scan_en free, so that the top times shift arcs too.
+# The tree is built, so the port budgets count from its mean arrival.
 set clk_period $env(VIEW_PERIOD)
+set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set corner $env(VIEW_CORNER)
 write_timing_model -library_name $env(LEVEL)_$corner -cell_name $env(LEVEL) $build/$env(LEVEL)_$corner.lib

@@ -7,3 +7,11 @@ top-3,2026-12-25,71e1e49-dirty,rasterizer,detailed placement,98.9,0.0,23.2,,,307
 top-4,2026-12-25,71e1e49-dirty,rasterizer,detailed placement,77.1,0.0,18.7,,,30382,5099.4,RTL of the broadcast and buffer revised (20331 cells from synthesis); worst path local read register to broadcast merge; 10.4% SLVT; chains 2962 to 3072 and 1181
 tile-3,2026-12-25,71e1e49-dirty,histogram_tile,detailed placement,279.0,0.0,-9.8,,,17028,2937.6,scan_en freed from case analysis for repair so that it gets its buffer tree (123 buffers; 4 levels); same scripts run in plain OpenROAD too
 top-5,2026-12-25,71e1e49-dirty,rasterizer,detailed placement,48.7,0.0,18.7,,,30525,5166.7,as tile-3 (scan_en tree 681 buffers); worst path SRAM read to MBIST fail flag; an estimate on the SRAM's typical view; 8.0% SLVT
+tile-4,2026-12-25,50d06df-dirty,histogram_tile,GDS,140.0,0.0,9.8,0,0,17639,3075,first routed tile; tree 4 levels LVT from the southwest pin; quick sign-off fails port_buffers on 9 ports; see runs/tile-4.rst
+tile-5,2026-12-25,50d06df-dirty,histogram_tile,GDS,161.6,0.0,12.1,0,0,17872,3065.3,buffer at every port; hold margin 15 ps; quick sign-off passes slack electrical clocks (155 ps mean arrival at SS and 9 ps skew); 0.7% SLVT
+top-6,2026-12-25,50d06df-dirty,rasterizer,GDS,-160.7,-66271.4,5.4,0,,42078,,first own trunk: 9 LVT stages; tile pins at 390 to 405 ps; registers up to 687 ps; rst_n paths miss; see runs/top-6.rst
+top-7,2026-12-25,50d06df-dirty,rasterizer,GDS,-40.9,-918.7,9.0,0,,41863,,4 SLVT trunk stages up to 200 um; taps for registers gates and SRAM gates; delay buffers; tile pin slew 112 ps at SS
+top-8,2026-12-25,50d06df-dirty,rasterizer,GDS,42.9,0.0,3.9,0,,39322,,tile taps; reset input delays without tree latency; top hold margin 4 ps; 5136 hold buffers
+top-9,2026-12-25,50d06df-dirty,rasterizer,GDS,53.9,0.0,7.6,0,,43436,,delay cells allowed for hold and late gates moved up: 9155 hold buffers; both taken back
+top-10,2026-12-25,50d06df-dirty,rasterizer,GDS,-135.5,-4150.2,-3.6,0,,39964,,balance to the latest group with the tiles; repair_design on global routes added 4050 buffers on long wires
+top-11,2026-12-25,50d06df-dirty,rasterizer,GDS,20.1,0.0,2.0,0,0,36074,5598.0,no repair_design on global routes; quick sign-off passes slack electrical clocks; insertion 480 ps and skew 85 ps at SS with the tiles; farthest tile pin 288 ps; 8.8% SLVT
