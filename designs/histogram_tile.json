@@ -45,7 +45,16 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=reset_core",
+      "+test=reset_input",
+      "+test=reset_test",
+      "+test=reset_minimum",
+      "+test=malformed",
+      "+test=clear",
+      "+test=self_test",
+      "+test=self_test_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -102,7 +102,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "histogram_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the tiles' scan inputs, tied low in the RTL, then join the chains"
+
+# Synthesis renames the registers of unpacked arrays and joins equal registers across these units,
+# so the register-by-register proof can't pair them. The equivalence checker proves the placed
+# netlist equal to the RTL (make equiv), and the random runs cover what they feed.
+[[retimed]]
+registers = ["u_broadcast.*", "u_corner_buffer.*", "u_read_sequencer.*", "u_drain_merge.*"]
+reason = "synthesis renames unpacked-array registers and joins equal registers across units"

@@ -1,0 +1,14 @@
+name,figure,value
+histogram_tile,bench_batch_cycles,8192
+histogram_tile,cell_area_um2,3065.31
+histogram_tile,core_area_um2,5022.05
+histogram_tile,die_area_um2,5352.38
+histogram_tile,excepted_endpoints,0
+histogram_tile,exceptions,2
+histogram_tile,hold_slack_ns,0.012087
+histogram_tile,period_ns,0.941176
+histogram_tile,power_mw,7.74504
+histogram_tile,setup_slack_ns,0.161628
+histogram_tile,synth_cells,16647
+histogram_tile,timed_endpoints,19956
+histogram_tile,wire_length_um,59914.9
