@@ -4,12 +4,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 -include tools/eqcheck.mk
 
 LEVELS_TOP_LAST := histogram_tile rasterizer
@@ -23,12 +24,13 @@ help:
 	@echo "make ci         what continuous integration runs (about 20 minutes)"
 	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
 
-# Sign-off groups on the sources alone: lock, design description, bench and mutants
+# Sign-off groups on the sources alone: lock, design description and bench at
+# both levels, and mutants at the top, whose draw covers the tile's RTL too
 ci-function:
-	@for level in $(LEVELS_TOP_LAST); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff/ci_$$level || exit 1; \
-	done
+	signoff run signoff/histogram_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/ci_histogram_tile
+	signoff run signoff/rasterizer.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/ci_rasterizer
 
 # Constraints and taps of every level on its placed layout
 ci-early: place
@@ -41,7 +43,9 @@ ci: ci-function place equiv ci-early checks checks-selftest equiv-selftest
 
 # Whole sign-off of each level on its final layout, tile first, then the own checks
 signoff: layout
-	@for level in $(LEVELS_TOP_LAST); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level; \
-	done
-	$(MAKE) checks xcheck scan-shift
+	status=0; \
+	for level in $(LEVELS_TOP_LAST); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) checks xcheck scan-shift flat-timing ir-instances || status=1; \
+	exit $$status
