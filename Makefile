@@ -33,7 +33,7 @@ ci-function:
 	  --out $(BUILD)/signoff/ci_rasterizer
 
 # Constraints and taps of every level on its placed layout
-ci-early: place
+ci-early: place views
 	@for level in $(LEVELS_TOP_LAST); do \
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/7_place.def -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/early_$$level || exit 1; \
