@@ -93,7 +93,7 @@ Ports
    * - ``test_mode``
      - in
      -
-     - 1 during scan test (resets then come straight from the pins); 0 in functional operation
+     - 1 during scan test (resets then assert straight from the pins); 0 in functional operation
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - clk, acq_clk

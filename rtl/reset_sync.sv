@@ -14,7 +14,9 @@ module reset_sync (
     sync_n <= meta_n;
   end
 
-  // Scan capture takes its reset straight from the pin, since both stages stay out of the chains
-  assign reset_out_n = test_mode ? reset_in_n : sync_n;
+  // In scan capture the pin asserts the reset at once, since both stages stay out of the chains.
+  // We write it as a gate rather than a multiplexer, because synthesis builds a multiplexer with a
+  // consensus term through which the raw pin reaches the logic even with test_mode at 0.
+  assign reset_out_n = sync_n & (reset_in_n | !test_mode);
 
 endmodule
