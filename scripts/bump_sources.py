@@ -3,7 +3,8 @@
 
 Bumps form a checkerboard of VDD and VSS at a 50 um pitch, centred half a pitch from the die's
 lower left corner, VDD where the column and row indices add up to an even number. A bump feeds
-its rail through its 16 um pad, so we place feed points along the rail's M9 strap under the pad.
+its rail through its 16 um pad, so we place feed points along each of the rail's M9 straps under
+the pad.
 """
 
 import argparse
@@ -57,12 +58,12 @@ def feed_points(die_um, straps, rail, parity):
                          if abs(strap[0] - centre_x) <= PAD_UM / 2]
             if not under_pad:
                 sys.exit(f"no {rail} M9 strap under the pad at ({centre_x}, {centre_y})")
-            x, bottom, top = under_pad[0]
             step = PAD_UM / (POINTS_PER_PAD - 1)
-            for index in range(POINTS_PER_PAD):
-                y = centre_y - PAD_UM / 2 + index * step
-                if bottom <= y <= top:
-                    points.append((x, y))
+            for x, bottom, top in sorted(under_pad):
+                for index in range(POINTS_PER_PAD):
+                    y = centre_y - PAD_UM / 2 + index * step
+                    if bottom <= y <= top:
+                        points.append((x, y))
     return points
 
 
