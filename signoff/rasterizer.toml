@@ -113,3 +113,37 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[retimed]]
 registers = ["u_broadcast.*", "u_corner_buffer.*", "u_read_sequencer.*", "u_drain_merge.*"]
 reason = "synthesis renames unpacked-array registers and joins equal registers across units"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_jtag_tap.start", "u_jtag_tap.status_request", "u_mbist.busy", "u_mbist.done", "u_status_counters.status_acknowledge"]
+reason = "Gray pointers of the input FIFO; the self-test start, busy and done, and the STATUS snapshot handshake, each through a sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.link_delay_n[4]"]
+reason = "the read side's running flag, brought back to acq_clk through a sync_bit so that acq_tready waits for it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.storage"]
+to = ["u_input_fifo.read_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_corner_buffer.mbist_fail", "u_status_counters.status_snapshot"]
+to = ["u_jtag_tap.data_shift"]
+reason = "held data: the fail flags are captured only while the synchronized done is high, and the snapshot only when the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_jtag_tap.instruction", "u_jtag_tap.start", "u_jtag_tap.state", "u_jtag_tap.status_request", "u_jtag_tap.tdo"]
+reason = "IEEE 1149.1 asynchronous clear of the test access port; TMS is held high around its release, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["acq_rst_n", "rst_n"]
+reason = "each reset pin enters a reset_sync in each functional domain"
