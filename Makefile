@@ -23,6 +23,8 @@ help:
 	@echo "make layout     both levels to GDS"
 	@echo "make ci         what continuous integration runs (about 20 minutes)"
 	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
+	@echo "make handoff    the hand-off views in build/handoff"
+	@echo "make checks xcheck scan-shift flat-timing ir-instances equiv   the own checks"
 
 # Sign-off groups on the sources alone: lock, design description and bench at
 # both levels, and mutants at the top, whose draw covers the tile's RTL too
