@@ -132,7 +132,9 @@ $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/6_stitch.odb ;
 $(call layout_stage,$(1),place_detail,flow/place_detail.tcl,$(BUILD)/$(1)/6_stitch.odb,$(BUILD)/$(1)/7_place.odb)
 $(call layout_stage,$(1),cts,flow/cts.tcl,$(BUILD)/$(1)/7_place.odb,$(BUILD)/$(1)/8_cts.odb,$$($(1)_CLOCK_TRUNK) flow/clock_report.tcl,$$(call late_settings,$(1)))
 $(call layout_stage,$(1),route,flow/route.tcl,$(BUILD)/$(1)/8_cts.odb,$(BUILD)/$(1)/9_route.odb,,$$(call late_settings,$(1)))
-$(call layout_stage,$(1),finish,flow/finish.tcl,$(BUILD)/$(1)/9_route.odb,$(BUILD)/$(1)/final.odb,flow/clock_report.tcl,$$(call late_settings,$(1)))
+$(if $($(1)_ECO_HOLD_MARGIN),$(call layout_stage,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/9_route.odb,$(BUILD)/$(1)/10_eco.odb,,$$(call late_settings,$(1)) \
+  ECO_SETUP_MARGIN='$($(1)_ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$($(1)_ECO_HOLD_MARGIN)'))
+$(call layout_stage,$(1),finish,flow/finish.tcl,$(if $($(1)_ECO_HOLD_MARGIN),$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/9_route.odb),$(BUILD)/$(1)/final.odb,flow/clock_report.tcl,$$(call late_settings,$(1)))
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
 
 # GDS streamed from the final DEF with the platform's layer map and cell
