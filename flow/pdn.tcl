@@ -20,19 +20,22 @@ foreach {layer width spacing pitch offset} $env(GRID_STRAPS) {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
-# Bump straps: every bump row and column carries a VDD and a VSS strap, both
-# under the 16 um pads, since the checkerboard alternates along each of them.
-# Bump centres sit at half a pitch from the die's lower left corner.
+# Bump straps: M9 and M8 carry VDD and VSS pairs at a pitch that divides the
+# bump pitch, so every 16 um pad covers straps of both rails, whichever its
+# net. A pad's rail feeds its own straps, and the mesh spreads the current
+# towards the tiles. Bump centres sit at half a pitch from the die's lower
+# left corner, the pair centred on them.
 if {[llength $env(BUMP_GRID)]} {
-  lassign $env(BUMP_GRID) bump_pitch strap_width strap_separation
+  lassign $env(BUMP_GRID) bump_pitch strap_width strap_pitch
   set core [$block getCoreArea]
   set core_x [expr {double([$core xMin]) / $dbu}]
   set core_y [expr {double([$core yMin]) / $dbu}]
-  set spacing [expr {$strap_separation - $strap_width}]
-  set first [expr {$bump_pitch / 2.0 - $strap_separation / 2.0}]
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $spacing -pitch $bump_pitch \
+  set separation [expr {$strap_pitch / 2.0}]
+  set spacing [expr {$separation - $strap_width}]
+  set first [expr {fmod($bump_pitch / 2.0 - $separation / 2.0, $strap_pitch)}]
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $spacing -pitch $strap_pitch \
     -offset [expr {$first - $core_x}] -starts_with POWER
-  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $spacing -pitch $bump_pitch \
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $spacing -pitch $strap_pitch \
     -offset [expr {$first - $core_y}] -starts_with POWER
 }
 

@@ -48,10 +48,10 @@ rasterizer_CLOCK_LAYERS := M6-M7
 
 # Grid: M5 and M6 straps as in the tile where cells stand, M7 straps in VDD
 # and VSS pairs 5.4 um apart, so each crosses every M6 strap of a tile.
-# M8 and M9 from the 50 um bump checkerboard (pitch, strap width, distance of
-# the VDD and VSS straps under one pad), supply pins on M9.
+# M8 and M9 as a mesh of 2 um VDD and VSS pairs, eight to the 50 um bump pitch
+# (bump pitch, strap width, pair pitch), supply pins on M9.
 rasterizer_GRID_STRAPS := M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 4.856 10.8 2.7
-rasterizer_BUMP_GRID := 50 1.6 6
+rasterizer_BUMP_GRID := 50 2 6.25
 rasterizer_GRID_PIN_LAYERS := M9
 rasterizer_GRID_CONNECTS := M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.114
 rasterizer_MACRO_GRIDS := fakeram7_256x256 2 {M4 M5 0 M5 M6 0 M6 M7 0.078} histogram_tile 2 {M6 M7 0.078}
@@ -77,6 +77,12 @@ rasterizer_CLOCK_MAX_SKEW := 30
 # 50 ps of hold, which the repair reads from the macro's view; the SRAMs are
 # clocked ahead of their input registers for it.
 rasterizer_HOLD_MARGIN := 4
+
+# ECO on the routed database: hold at the SRAM inputs comes out a few ps short
+# of the margin once the wires are extracted, so it is repaired again there,
+# with room for the difference to sign-off's own extraction
+rasterizer_ECO_SETUP_MARGIN := 0
+rasterizer_ECO_HOLD_MARGIN := 5
 
 rasterizer_ROUTE_ADJUSTMENTS :=
 

@@ -3,8 +3,8 @@
 
 Bumps form a checkerboard of VDD and VSS at a 50 um pitch, centred half a pitch from the die's
 lower left corner, VDD where the column and row indices add up to an even number. A bump feeds
-its rail through its 16 um pad, so we place feed points along each of the rail's M9 straps under
-the pad.
+its rail through its 16 um pad, so we place feed points along each of the rail's M9 straps that
+lie wholly under the pad.
 """
 
 import argparse
@@ -37,7 +37,8 @@ def read_def(path):
             if x1 != x2:
                 continue
             straps.setdefault(name, []).append(
-                (int(x1) / dbu, min(int(y1), int(y2)) / dbu, max(int(y1), int(y2)) / dbu))
+                (int(x1) / dbu, int(width) / dbu,
+                 min(int(y1), int(y2)) / dbu, max(int(y1), int(y2)) / dbu))
     return die_um, straps
 
 
@@ -55,11 +56,11 @@ def feed_points(die_um, straps, rail, parity):
             if centre_x + PAD_UM / 2 > x_high or centre_y + PAD_UM / 2 > y_high:
                 continue
             under_pad = [strap for strap in straps.get(rail, [])
-                         if abs(strap[0] - centre_x) <= PAD_UM / 2]
+                         if abs(strap[0] - centre_x) + strap[1] / 2 <= PAD_UM / 2]
             if not under_pad:
                 sys.exit(f"no {rail} M9 strap under the pad at ({centre_x}, {centre_y})")
             step = PAD_UM / (POINTS_PER_PAD - 1)
-            for x, bottom, top in sorted(under_pad):
+            for x, _, bottom, top in sorted(under_pad):
                 for index in range(POINTS_PER_PAD):
                     y = centre_y - PAD_UM / 2 + index * step
                     if bottom <= y <= top:
