@@ -43,11 +43,14 @@ ci-early: place views
 
 ci: ci-function place equiv ci-early checks checks-selftest equiv-selftest
 
-# Whole sign-off of each level on its final layout, tile first, then the own checks
+# Whole sign-off of each level on its final layout, tile first, the top's power
+# and IR drop during the self-test, then the own checks
 signoff: layout
 	status=0; \
 	for level in $(LEVELS_TOP_LAST); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
+	signoff run signoff/rasterizer_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/rasterizer_self_test || status=1; \
 	$(MAKE) checks xcheck scan-shift flat-timing ir-instances || status=1; \
 	exit $$status

@@ -70,7 +70,7 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - high
      - Split changed to 2.0% at the top and 0.4% in the tile; bumps feed through their 16 um pads;
        wide M8 and M9 straps.
-     - ``signoff`` ir at both levels and ``make ir-instances``; the top is still over its share (``runs/signoff-2.rst``)
+     - ``signoff`` ir at both levels and ``make ir-instances`` (``runs/top-12.rst``, ``runs/signoff-4.rst``)
    * - R9
      - Adding 4 mW to every macro on top of its own clock power gives 112 mW of SRAM power against
        about 15 mW.
@@ -130,8 +130,10 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - Static IR averages SRAM activity over the run, so no macro is ever analysed at 4 mW, although
        the reader stays on one macro for 1,024 cycles and the self-test runs all 16.
      - medium
-     - IR is also analysed with all 16 macros at 4 mW, which covers the self-test too.
-     - Own IR run with every macro at 4 mW (not run yet)
+     - IR is also analysed over a window of the self-test, in which all 16 macros are accessed in
+       every cycle.
+     - ``signoff/rasterizer_self_test.toml`` (power and ir), run by ``make signoff``
+       (``runs/signoff-4.rst``); an accessed macro counts 3.79 mW there, as ``signoff/pending`` notes
    * - S2
      - An asynchronous assertion of ``acq_tready``'s gate violates the decimator's setup, and an
        asynchronous reset copy can advance the waveform count while suppressing the last write.
