@@ -70,20 +70,20 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - high
      - Split changed to 2.0% at the top and 0.4% in the tile; bumps feed through their 16 um pads;
        wide M8 and M9 straps.
-     - ``signoff`` ir at both levels and ``make ir-instances`` (``runs/top-12.rst``, ``runs/signoff-4.rst``)
+     - ``signoff`` ir at both levels and ``make ir-instances`` (``runs/top-12.rst``, ``runs/signoff-3.rst``)
    * - R9
      - Adding 4 mW to every macro on top of its own clock power gives 112 mW of SRAM power against
        about 15 mW.
      - medium
      - Each macro's clock is gated by its enable, and 1 mW is added per macro.
-     - ``signoff`` power, with ``macro_mw`` from the specification (``runs/signoff-2.rst``)
+     - ``signoff`` power, with ``macro_mw`` from the specification (``runs/signoff-3.rst``)
    * - R10
      - About 650 um from the corner to the farthest tile pin costs 325 ps with RVT repeaters, and
        595 ps of insertion fails.
      - medium
      - LVT or SLVT clock cells on M6 and M7 with double width and spacing, a trunk to the spine's
        middle, then a balanced tree; 300 ps to the tile pin and 260 ps inside.
-     - ``signoff`` clocks at each level and ``make flat-timing`` (``runs/signoff-2.rst``)
+     - ``signoff`` clocks at each level and ``make flat-timing`` (``runs/signoff-3.rst``)
    * - R11
      - The size check allows 1.5 times ``cells``, three times the estimate.
      - medium
@@ -133,7 +133,7 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - IR is also analysed over a window of the self-test, in which all 16 macros are accessed in
        every cycle.
      - ``signoff/rasterizer_self_test.toml`` (power and ir), run by ``make signoff``
-       (``runs/signoff-4.rst``); an accessed macro counts 3.79 mW there, as ``signoff/pending`` notes
+       (``runs/signoff-3.rst``); an accessed macro counts 3.79 mW there, as ``signoff/pending`` notes
    * - S2
      - An asynchronous assertion of ``acq_tready``'s gate violates the decimator's setup, and an
        asynchronous reset copy can advance the waveform count while suppressing the last write.

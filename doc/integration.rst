@@ -73,8 +73,10 @@ Power
 
 Supply comes from the chip's 50 um checkerboard of VDD and VSS bumps, with bump centres at (25 + 50i,
 25 + 50j) um from the block's lower left corner, VDD where i + j is even. Each bump's 16 um pad lands
-on the block's M9 strap of its rail: VDD straps at x = 22 + 50i um and VSS straps at x = 28 + 50i um.
-M8 straps run at y = 22 + 50j (VDD) and 28 + 50j (VSS). The block's supply pins are these M9 straps.
+on the block's M9 straps of its rail. M9 (vertical) and M8 (horizontal) carry 2 um VDD and VSS
+straps in pairs at a pitch of 6.25 um, VDD centred at 23.4375 + 6.25k um and VSS at 26.5625 + 6.25k
+um from the lower left corner, so each pad covers two whole straps of its rail. The block's supply
+pins are these M9 straps.
 The block's own drop budget is 2.0% from the bumps and 0.4% inside each tile, at the power-virus
 workload's power.
 

@@ -340,9 +340,10 @@ Power
 -----
 
 Supply comes from a 50 um checkerboard of VDD and VSS bumps, so each rail has one bump per 5,000 um2.
-Each bump is a 16 um pad on M9. The top grid has M9 (vertical) and M8 (horizontal) straps laid out
-from the bump pattern, and M7 straps that reach the tiles' M6 straps and M5 straps over the macros. The
-tile grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are the M6 straps.
+Each bump is a 16 um pad on M9. The top grid has M9 (vertical) and M8 (horizontal) meshes of 2 um
+VDD and VSS straps, eight pairs to the 50 um bump pitch and centred on the bump rows and columns, and
+M7 straps that reach the tiles' M6 straps and M5 straps over the macros. The tile grid has M1 and M2
+rails and M5 and M6 straps, and its supply pins are the M6 straps.
 
 The limit is 3% static drop per rail at 1.25 times power-virus power at SS. Static drop scales with
 current, so that is 2.4% at the workload's power, shared as 2.0% from the bumps to the tile pins, macros

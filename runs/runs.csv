@@ -18,3 +18,5 @@ top-11,2026-12-25,50d06df-dirty,rasterizer,GDS,20.1,0.0,2.0,0,0,36074,5598.0,no 
 signoff-tile,2026-12-25,75c54f9,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,SIGNOFF PASS; IR 0.287%; power 7.75 mW; mutants 29/30 and 20/20; see runs/signoff-1.rst
 signoff-top,2026-12-25,75c54f9,rasterizer,sign-off,20.1,0.0,2.0,0,0,36074,,SIGNOFF FAIL: ir 3.41% (limit 2.0%), crossings (reset bypass), levels; flat insertion 493 ps and skew 92 ps; see runs/signoff-2.rst
 top-12,2026-12-25,8014acc,rasterizer,GDS,8.5,0.0,7.8,0,0,38246,5742.2,M8 and M9 mesh of 2 um pairs at 6.25 um; IR 1.18% VDD and 1.22% VSS before the ECO; ECO stage adds 2717 hold buffers; see runs/top-12.rst
+signoff-tile-2,2026-12-25,8014acc,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,SIGNOFF PASS on the RTL of 751d137; layout of signoff-tile unchanged; see runs/signoff-3.rst
+signoff-top-2,2026-12-25,8014acc,rasterizer,sign-off,21.2,0.0,7.6,0,0,38246,5742.2,SIGNOFF PASS; IR 1.22%; power 89.9 mW; mutants 96.7% and 90%; flat insertion 517 ps and skew 92 ps at SS; RTL freeze at 751d137; see runs/signoff-3.rst

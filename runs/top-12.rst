@@ -89,5 +89,5 @@ hold; 932 drive a scan input. A first ECO with a margin of 8 ps added 4,153 buff
 endpoints. Sign-off read hold 1.7 ps worse than the flow on the routed layout, so 5 ps leaves room
 with fewer buffers.
 
-The IR figures above are from the layout before the ECO, and the whole run after it (signoff-4)
+The IR figures above are from the layout before the ECO, and the whole run after it (signoff-3)
 measures the final one.
