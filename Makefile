@@ -26,12 +26,13 @@ help:
 	@echo "make handoff    the hand-off views in build/handoff"
 	@echo "make checks xcheck scan-shift flat-timing ir-instances equiv   the own checks"
 
-# Sign-off groups on the sources alone: lock, design description and bench at
-# both levels, and mutants at the top, whose draw covers the tile's RTL too
+# Sign-off groups on the sources alone: lock, design description, bench and,
+# since RTL freeze, coverage at both levels, and mutants at the top, whose draw
+# covers the tile's RTL too
 ci-function:
-	signoff run signoff/histogram_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	signoff run signoff/histogram_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_histogram_tile
-	signoff run signoff/rasterizer.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/rasterizer.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_rasterizer
 
 # Constraints and taps of every level on its placed layout
