@@ -23,7 +23,8 @@ the final layout (``make handoff``, ``ir/rasterizer_VDD.png``) shows the top gri
 at 1 to 2 mV and the tiles' own nodes at 4.3 to 7.5 mV. The tile columns differ by up to 3 mV with
 the phase of the M7 pairs (pitch 10.8 um) against each tile's origin: columns 0 and 2 sit 1.2 to
 1.6 um past a VDD strap and see 6.7 to 7.5 mV, columns 1 and 3 sit 6.4 to 6.8 um past one and see
-4.3 to 5.4 mV, since the tile pitch of 113.184 um is 5.184 um off a multiple of 10.8. M7 straps
+4.3 to 5.4 mV, since the tile pitch of 113.184 um is 5.184 um off a multiple of 10.8. On VSS,
+whose straps lie 5.4 um further, columns 1 and 3 are the worse ones (6.3 to 7.7 mV). M7 straps
 placed by each tile's own grid at the better phase would take the worst drop down further. That was
 not tried, because the top is within its share with 0.8 points to spare. Spreading the clock
 buffers was not needed either: the drop inside a tile stays at its own run's 0.29%.
