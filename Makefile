@@ -46,7 +46,7 @@ ci: ci-function place equiv ci-early checks checks-selftest equiv-selftest
 
 # Whole sign-off of each level on its final layout, tile first, the top's power
 # and IR drop during the self-test, then the own checks
-signoff: layout
+signoff: layout views
 	status=0; \
 	for level in $(LEVELS_TOP_LAST); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
