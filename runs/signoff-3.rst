@@ -81,6 +81,23 @@ scan-shift flat-timing ir-instances``), and all passed:
    * - four-state simulation
      - RTL and netlist, no control output unknown after reset
 
+IR maps
+-------
+
+``make handoff`` draws the IR maps from the voltage files of these runs
+(``scripts/ir_per_instance.py maps``). The copies in ``doc/images/`` show the top's VDD and VSS and
+the tile's VDD. At the top, the grid between the tiles stays at 1 to 2 mV, and each tile instance
+is drawn at the voltage of its own node.
+
+.. image:: ../doc/images/ir_rasterizer_VDD.png
+   :width: 360
+
+.. image:: ../doc/images/ir_rasterizer_VSS.png
+   :width: 360
+
+.. image:: ../doc/images/ir_histogram_tile_VDD.png
+   :width: 360
+
 Self-test power
 ---------------
 
