@@ -59,8 +59,10 @@ Results
      - 464 ps, 43 ps
 
 Power and IR rest on the SRAM's typical-only view and are estimates, as is every path into or out
-of an SRAM. The top's surviving mutant holds ``write_macro[2]`` at 1 in one ``write_hit`` compare of
-the corner buffer, which ``signoff/pending`` lists with the reason no port shows it.
+of an SRAM. Three of the top's mutants survive, each listed in ``signoff/pending`` with the reason
+no port shows it: ``write_macro[2]`` held at 1 in one ``write_hit`` compare of the corner buffer,
+``test_mode`` inverted in the bypass of one ``reset_sync``, and the synchronized running flag held at
+1 in ``acq_ready_enable``.
 
 The project's own checks were run on the same layouts and sign-off outputs (``make checks xcheck
 scan-shift flat-timing ir-instances``), and all passed:
