@@ -109,6 +109,26 @@ a window inside the first self-test, in which all 16 SRAMs are accessed in every
 SRAM counts 2.79 mW from its view plus the limits' 1 mW, so 3.79 mW against the specified 4 mW
 accessed, which ``signoff/pending`` lists.
 
+Clean rebuild
+-------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` on a clean clone of commit 2f54bc6 rebuilt both levels
+from synthesis. The final DEF of each level equals the one judged above byte for byte, and the run
+ended as follows in 100 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS histogram_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rasterizer: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PARTIAL rasterizer_self_test (not signed off): 2 passed; ...
+   flat-timing: checks passed
+   ir-instances: limit 2.4% of 0.63 V (15.12 mV), 16 checks passed
+
+The clone has no locked limits beside it, so ``lock`` had nothing to compare there; the runs in the
+working tree above compared them and passed. A first try from a clean clone stopped at the top,
+because ``make layout`` builds only the tile's SS and FF views and the top's power analysis reads
+the TT view too; ``make signoff`` now builds every view first.
+
 RTL freeze
 ----------
 
