@@ -20,3 +20,4 @@ signoff-top,2026-12-25,75c54f9,rasterizer,sign-off,20.1,0.0,2.0,0,0,36074,,SIGNO
 top-12,2026-12-25,8014acc,rasterizer,GDS,8.5,0.0,7.8,0,0,38246,5742.2,M8 and M9 mesh of 2 um pairs at 6.25 um; IR 1.18% VDD and 1.22% VSS before the ECO; ECO stage adds 2717 hold buffers; see runs/top-12.rst
 signoff-tile-2,2026-12-25,8014acc,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,SIGNOFF PASS on the RTL of 751d137; layout of signoff-tile unchanged; see runs/signoff-3.rst
 signoff-top-2,2026-12-25,8014acc,rasterizer,sign-off,21.2,0.0,7.6,0,0,38246,5742.2,SIGNOFF PASS; IR 1.22%; power 89.9 mW; mutants 96.7% and 90%; flat insertion 517 ps and skew 92 ps at SS; RTL freeze at 751d137; see runs/signoff-3.rst
+signoff-clean,2026-12-25,2f54bc6,both,sign-off,21.2,0.0,7.6,0,0,38246,5742.2,make signoff on a clean clone: same DEF at both levels; SIGNOFF PASS tile and top; self-test IR and own checks pass; 100 minutes; see runs/signoff-3.rst
