@@ -31,3 +31,10 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.9412
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 58% utilization at 1:2 gave 103.248 x 51.840 um
+# (5,352 um2), within 2%.
+[[goal]]
+figure = "die_area_um2"
+min = 5245
+max = 5460

@@ -17,10 +17,11 @@ top_layer = "M7"
 [power]
 # Targets are at the slow corner (SS, 0.63 V, 100 C).
 corner = "SS"
-# An SRAM is 4 mW accessed. Its view gives about 3 mW of clock power at
-# 1.0625 GHz, so 1 mW is added. Idle macros, clock-gated, then count about
-# 1.1 mW against the specified 0.2 mW, which errs on the safe side.
-macro_mw.fakeram7_256x256 = 1.0
+# An SRAM is 4 mW accessed and 0.2 mW idle. Its view gives 2.79 mW at SS for a
+# macro accessed in every cycle, so 1.25 mW is added to reach 4.04 mW. An idle,
+# clock-gated macro then counts about 1.35 mW against 0.2 mW, which errs on the
+# safe side, since one figure is added to every instance.
+macro_mw.fakeram7_256x256 = 1.25
 
 [timing]
 # Longest bound on a clock-domain crossing or an asynchronous input,
@@ -77,3 +78,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_batch_cycles"
 max = 8192
+
+# Outline at RTL freeze: the die that 58% tile utilization gave (159,487 um2),
+# within 2%.
+[[goal]]
+figure = "die_area_um2"
+min = 156300
+max = 162700
