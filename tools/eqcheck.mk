@@ -33,16 +33,12 @@ $(EQUIV_DIR)/$(1)/in/ref.v: $$($(1)_RTL) flow/flow.mk flow/$(1).mk tools/eqcheck
 	  --findings $$@.findings -o $$@ $$($(1)_RTL) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
 
-# Hints: the flow's synthesis run again with its stages kept. Hints guide
-# the search and are never believed, so a netlist that differs from the
-# flow's only makes the search slower.
-$(EQUIV_DIR)/$(1)/in/$(1)/1_synth.v: FORCE | $(BUILD)/$(1)/1_synth.v
+# Hints: the stages that the flow's synthesis keeps, copied beside the other
+# inputs. Hints guide the search and are never believed.
+$(EQUIV_DIR)/$(1)/in/$(1)/stages/hints.lec: $(BUILD)/$(1)/1_synth.v
 	@echo "$(1): hints from synthesis"
-	@[ ! tools/eqcheck/synth_hints.tcl -nt $$@ ] || rm -f $(EQUIV_DIR)/$(1)/in/$(1)/synth.stamp
-	@$(MAKE) --no-print-directory BUILD=$(EQUIV_DIR)/$(1)/in THREADS=$(EQUIV_THREADS) \
-	  SYNTH='$(SYNTH_EXE) tools/eqcheck/synth_hints.tcl' $$@
-	@cmp -s $$@ $(BUILD)/$(1)/1_synth.v \
-	  || echo "$(1): the hint synthesis differs from the flow's netlist, so the hints serve less"
+	@rm -rf $$(@D) && mkdir -p $$(@D) && cp -r $(BUILD)/$(1)/stages/. $$(@D)/
+	@test -s $$@ || { echo "$(1): synthesis kept no stages in $(BUILD)/$(1)/stages"; exit 1; }
 
 # Placed netlist without taps, then the copy that is compared
 $(EQUIV_DIR)/$(1)/in/place.v: $(BUILD)/$(1)/7_place.odb tools/eqcheck/write_netlist.tcl
@@ -63,7 +59,7 @@ $(EQUIV_DIR)/$(1)/job.yaml: tools/eqcheck/$(1).yaml FORCE
 # them), 3 to 5 an input refused or a run that could not start
 .PHONY: equiv-$(1)
 equiv-$(1): $(EQUIV_DIR)/$(1)/job.yaml $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_DIR)/$(1)/in/compare.v \
-  $(EQUIV_DIR)/$(1)/in/$(1)/1_synth.v
+  $(EQUIV_DIR)/$(1)/in/$(1)/stages/hints.lec
 	@echo "$(1): equivalence"
 	@cd $(EQUIV_DIR)/$(1) && start=$$$$(date +%s); \
 	  $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$$$?; \

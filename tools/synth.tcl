@@ -34,7 +34,8 @@ foreach box $env(SYNTH_BLACKBOXES) {
 read_rtl -top $top -unit_per_file {*}$boxes {*}$env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# The stages are kept for the equivalence check, which takes them as hints
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt
