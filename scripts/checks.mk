@@ -163,3 +163,46 @@ checks-selftest-scan:
 # IR-drop feed points of the top, from the bump checkerboard over its M9 straps
 signoff/rasterizer_bumps.toml: scripts/bump_sources.py $(BUILD)/rasterizer/7_place.def
 	python3 scripts/bump_sources.py $(BUILD)/rasterizer/7_place.def $@
+
+# Worst IR-drop spots of both levels and what lies under them, read from the
+# sign-off runs and the layout each run analysed
+IR_HOTSPOTS_DIR := $(BUILD)/extras/ir_hotspots
+IR_HOTSPOTS_TOP ?= $(BUILD)/signoff/rasterizer
+IR_HOTSPOTS_SELF_TEST ?= $(BUILD)/signoff/rasterizer_self_test
+IR_HOTSPOTS_TILE ?= $(BUILD)/signoff/histogram_tile
+IR_HOTSPOTS_TILE_LEF ?= $(BUILD)/histogram_tile/histogram_tile.lef
+
+# $(1) name, $(2) sign-off folder, $(3) block LEFs, $(4) spots per rail, $(5) output folder
+ir_hotspots = python3 scripts/ir_hotspots.py --name $(1) --run $(2) --def $(2)/layout/final.def \
+  $(foreach lef,$(3),--lef $(lef)) --spots $(4) --out $(5)
+
+.PHONY: ir-hotspots ir-hotspots-selftest
+
+ir-hotspots:
+	@mkdir -p $(IR_HOTSPOTS_DIR)
+	@set -o pipefail; status=0; \
+	$(call ir_hotspots,rasterizer,$(IR_HOTSPOTS_TOP),$(rasterizer_MACRO_LEFS),14,$(IR_HOTSPOTS_DIR)) \
+	  | tee $(IR_HOTSPOTS_DIR)/rasterizer.txt || status=1; \
+	$(call ir_hotspots,rasterizer_self_test,$(IR_HOTSPOTS_SELF_TEST),$(rasterizer_MACRO_LEFS),14,$(IR_HOTSPOTS_DIR)) \
+	  | tee $(IR_HOTSPOTS_DIR)/rasterizer_self_test.txt || status=1; \
+	$(call ir_hotspots,histogram_tile,$(IR_HOTSPOTS_TILE),$(IR_HOTSPOTS_TILE_LEF),10,$(IR_HOTSPOTS_DIR)) \
+	  | tee $(IR_HOTSPOTS_DIR)/histogram_tile.txt || status=1; \
+	exit $$status
+
+# Self-test on the tile's run: a voltage file cut at a line boundary, a current
+# file cut inside a line, a malformed row, an empty and a missing file
+IR_HOTSPOTS_SELFTEST := $(IR_HOTSPOTS_DIR)/selftest
+ir_hotspots_expect = python3 tests/cases/ir_hotspot_faults.py $(1) $(IR_HOTSPOTS_TILE) $(IR_HOTSPOTS_SELFTEST)/$(1) > /dev/null && \
+  scripts/expect_failure ir_hotspots_$(1) $(IR_HOTSPOTS_SELFTEST)/$(1).log $(2) -- \
+  python3 scripts/ir_hotspots.py --name $(1) --run $(IR_HOTSPOTS_SELFTEST)/$(1) --def $(IR_HOTSPOTS_TILE)/layout/final.def \
+  --lef $(IR_HOTSPOTS_TILE_LEF) --out $(IR_HOTSPOTS_SELFTEST)/$(1)
+
+ir-hotspots-selftest:
+	@rm -rf $(IR_HOTSPOTS_SELFTEST) && mkdir -p $(IR_HOTSPOTS_SELFTEST)
+	@status=0; \
+	$(call ir_hotspots_expect,voltage_cut,'FAIL input' 'have no node in') || status=1; \
+	$(call ir_hotspots_expect,current_cut,'FAIL input' 'VDD.current.csv:' 'cannot read') || status=1; \
+	$(call ir_hotspots_expect,malformed,'FAIL input' 'cannot read clkbuf_leaf_17_clk') || status=1; \
+	$(call ir_hotspots_expect,empty,'FAIL input' 'VSS.current.csv is empty') || status=1; \
+	$(call ir_hotspots_expect,missing,'FAIL input' 'instances.tsv is missing') || status=1; \
+	exit $$status
