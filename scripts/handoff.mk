@@ -113,36 +113,52 @@ extras-selftest:
 	@status=0; \
 	$(MAKE) --no-print-directory flat-timing-selftest || status=1; \
 	$(MAKE) --no-print-directory ir-instances-selftest || status=1; \
+	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	exit $$status
 
-# Hand-off views of the top in $(HANDOFF_DIR), from the routed top and its sign-off run
+# Hand-off views of the top in $(HANDOFF_DIR), from the signed-off layouts and
+# the sign-off runs of both levels
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_TILE_FILES := activity/activity.tcl ir/VDD.voltage.csv ir/VSS.voltage.csv
-HANDOFF_TOP_FILES := $(HANDOFF_TILE_FILES) layout/final.v layout/final.pg.v layout/final.odb \
-  parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef
+HANDOFF_WORK := $(EXTRAS)/handoff
+HANDOFF_TOP := $(HANDOFF_WORK)/rasterizer
+HANDOFF_TILE := $(HANDOFF_WORK)/histogram_tile
+HANDOFF_JOBS ?= 4
 HANDOFF_MODES := func shift mbist
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_LEVEL_FILES := report.json activity/activity.tcl activity/run.log layout/final.v layout/final.pg.v \
+  ir/VDD.voltage.csv ir/VSS.voltage.csv timing/func/SS/effective.sdc
+HANDOFF_TOP_FILES := $(HANDOFF_LEVEL_FILES) layout/final.odb layout/final.def \
+  parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef \
+  timing/shift/SS/effective.sdc timing/mbist/SS/effective.sdc
 HANDOFF_VIEW_LIBS_ss = $(call slow_libs,$(rasterizer_VTS)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/histogram_tile/histogram_tile_ss.lib
 HANDOFF_VIEW_LIBS_tt = $(call typical_libs,$(rasterizer_VTS)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/histogram_tile/histogram_tile_tt.lib
 HANDOFF_VIEW_LIBS_ff = $(call fast_libs,$(rasterizer_VTS)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/histogram_tile/histogram_tile_ff.lib
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 
-# Everything that the target must leave behind
-HANDOFF_ITEMS := rasterizer.gds netlist/rasterizer.v netlist/rasterizer.pg.v views/rasterizer.lef \
-  $(foreach corner,ss tt ff,views/rasterizer_$(corner).lib) $(foreach corner,SS TT FF,spef/rasterizer_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),sdc/rasterizer_$(mode).sdc) sdc/rasterizer_common.sdc \
-  activity/rasterizer.tcl activity/histogram_tile.tcl \
-  $(foreach level,rasterizer histogram_tile,$(foreach rail,VDD VSS,ir/$(level)_$(rail).voltage.csv ir/$(level)_$(rail).png))
+# The GDS and the tile's views come from the build folder, so the check holds
+# each to the hash that the top's sign-off recorded for it
+HANDOFF_GDS ?= $(BUILD)/rasterizer/final.gds
+HANDOFF_JUDGED := $(foreach corner,$(HANDOFF_CORNERS),build/histogram_tile/histogram_tile_$(corner).lib=$(BUILD)/histogram_tile/histogram_tile_$(corner).lib) \
+  build/histogram_tile/histogram_tile.lef=$(IR_TILE_LEF)
 
-.PHONY: handoff handoff-inputs handoff-views
+.PHONY: handoff handoff-inputs handoff-selftest $(addprefix handoff-view-,$(HANDOFF_CORNERS)) \
+  handoff-saif-rasterizer handoff-saif-histogram_tile handoff-maps
 
 handoff-inputs:
-	@$(call extras_copy,$(TOP_OUT),$(EXTRAS)/handoff/rasterizer,$(HANDOFF_TOP_FILES))
-	@$(call extras_copy,$(TILE_OUT),$(EXTRAS)/handoff/histogram_tile,$(HANDOFF_TILE_FILES))
+	@$(call extras_copy,$(TOP_OUT),$(HANDOFF_TOP),$(HANDOFF_TOP_FILES))
+	@$(call extras_copy,$(TILE_OUT),$(HANDOFF_TILE),$(HANDOFF_LEVEL_FILES))
 
-# The views' constraints are the functional ones with scan_en and test_mode
-# free, so the level above sees shift arcs too, and without driving cells,
-# which the timing model would count into every arc. They are timed on
-# sign-off's copy of the routed top and its parasitics, one corner a session.
-HANDOFF_TOP ?= $(EXTRAS)/handoff/rasterizer
+# Timing and abstract views. The constraints are the functional ones with
+# scan_en and test_mode free, so the level above sees shift arcs too, and
+# without driving cells, which the timing model would count into every arc.
+# OpenROAD makes them: the router cannot read the database that sign-off wrote,
+# nor take the divider of its SPEF.
+$(HANDOFF_WORK)/sdc/rasterizer_views.sdc: constraints/rasterizer_common.sdc
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' $< > $(@D)/rasterizer_common.sdc
+	@printf '%s\n' '# Top-level views: functional periods, scan free, no driving cells' 'set clk_period 941.176' \
+	  'set acq_period 1280' 'set tck_period 10000' \
+	  'source [file join [file dirname [info script]] rasterizer_common.sdc]' > $@
 
 # View script of corner $(1), whose parasitics are $(2).spef
 define handoff_view_script
@@ -159,7 +175,7 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $(EXTRAS)/handoff/sdc/rasterizer_views.sdc
+read_sdc $(HANDOFF_WORK)/sdc/rasterizer_views.sdc
 set_propagated_clock [all_clocks]
 
 # A load that the SDC sets is timed wrongly until the parasitics are read again
@@ -169,50 +185,69 @@ write_timing_model -library_name rasterizer_$(1) -cell_name rasterizer $(HANDOFF
 $(if $(filter ss,$(1)),write_abstract_lef -bloat_occupied_layers $(HANDOFF_DIR)/views/rasterizer.lef)
 endef
 
-$(EXTRAS)/handoff/sdc:
-	@mkdir -p $@
-
-handoff-views: | $(EXTRAS)/handoff/sdc
+$(addprefix handoff-view-,$(HANDOFF_CORNERS)): handoff-view-%: $(HANDOFF_WORK)/sdc/rasterizer_views.sdc
 	@mkdir -p $(HANDOFF_DIR)/views
-	@sed '/^set_driving_cell/d' constraints/rasterizer_common.sdc > $(EXTRAS)/handoff/sdc/rasterizer_common.sdc
-	@printf '%s\n' '# Top-level views: functional periods, scan free, no driving cells' 'set clk_period 941.176' \
-	  'set acq_period 1280' 'set tck_period 10000' \
-	  'source [file join [file dirname [info script]] rasterizer_common.sdc]' > $(EXTRAS)/handoff/sdc/rasterizer_views.sdc
-	$(file > $(EXTRAS)/handoff/sdc/views_ss.tcl,$(call handoff_view_script,ss,SS))
-	$(file > $(EXTRAS)/handoff/sdc/views_tt.tcl,$(call handoff_view_script,tt,TT))
-	$(file > $(EXTRAS)/handoff/sdc/views_ff.tcl,$(call handoff_view_script,ff,FF))
-	@for corner in ss tt ff; do \
-	  echo "rasterizer: $$corner view"; \
-	  openroad -no_splash -threads 1 -exit $(EXTRAS)/handoff/sdc/views_$$corner.tcl > $(EXTRAS)/handoff/views_$$corner.log 2>&1 \
-	    || { tail -20 $(EXTRAS)/handoff/views_$$corner.log; exit 1; }; \
-	done
+	$(file > $(HANDOFF_WORK)/views_$*.tcl,$(call handoff_view_script,$*,$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*)))))
+	@echo "rasterizer: $* view"
+	@openroad -no_splash -threads 1 -exit $(HANDOFF_WORK)/views_$*.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
+
+# Power-virus activity as SAIF, read back onto the level's netlist with its
+# functional constraints; the top reads the SDC that it hands off
+handoff_saif_libs_rasterizer = $(rasterizer_LIBS)
+handoff_saif_libs_histogram_tile = $(histogram_tile_LIBS)
+handoff_saif_sdc_rasterizer = $(HANDOFF_DIR)/sdc/rasterizer_func.sdc
+handoff_saif_sdc_histogram_tile = $(HANDOFF_TILE)/timing/func/SS/effective.sdc
+
+handoff-saif-rasterizer handoff-saif-histogram_tile: handoff-saif-%:
+	@mkdir -p $(HANDOFF_DIR)/activity
+	@python3 scripts/activity_saif.py --activity $(HANDOFF_WORK)/$*/activity/activity.tcl \
+	  --netlist $(HANDOFF_WORK)/$*/layout/final.v --run-log $(HANDOFF_WORK)/$*/activity/run.log --top $* \
+	  --out $(HANDOFF_DIR)/activity/$*.saif --summary $(HANDOFF_WORK)/$*.saif_summary
+	@SAIF_LIBS='$(handoff_saif_libs_$*)' SAIF_NETLIST=$(HANDOFF_WORK)/$*/layout/final.v SAIF_TOP=$* \
+	  SAIF_SDC=$(handoff_saif_sdc_$*) SAIF_FILE=$(HANDOFF_DIR)/activity/$*.saif SAIF_SUMMARY=$(HANDOFF_WORK)/$*.saif_summary \
+	  sta -no_splash -threads 1 -exit scripts/saif_readback.tcl > $(HANDOFF_WORK)/saif_$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/saif_$*.log; \
+	  [ $$status = 0 ] && grep -q '^PASS saif ' $(HANDOFF_WORK)/saif_$*.log \
+	  || { echo "FAIL saif $*: see $(HANDOFF_WORK)/saif_$*.log"; exit 1; }
+
+# IR maps of both levels; the top's tile outlines come from sign-off's copy of its DEF
+handoff-maps:
+	@mkdir -p $(HANDOFF_DIR)/ir
+	@python3 scripts/ir_per_instance.py maps --level $(HANDOFF_TOP) --name rasterizer --out $(HANDOFF_DIR)/ir \
+	  --top-def $(HANDOFF_TOP)/layout/final.def --block-lef $(IR_TILE_LEF)
+	@python3 scripts/ir_per_instance.py maps --level $(HANDOFF_TILE) --name histogram_tile --out $(HANDOFF_DIR)/ir
 
 handoff: handoff-inputs
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,netlist views spef sdc activity ir)
 	@status=0; \
-	top=$(EXTRAS)/handoff/rasterizer; tile=$(EXTRAS)/handoff/histogram_tile; \
-	cp $(BUILD)/rasterizer/final.gds $(HANDOFF_DIR)/rasterizer.gds || status=1; \
-	cp $$top/layout/final.v $(HANDOFF_DIR)/netlist/rasterizer.v || status=1; \
-	cp $$top/layout/final.pg.v $(HANDOFF_DIR)/netlist/rasterizer.pg.v || status=1; \
-	for corner in SS TT FF; do cp $$top/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/rasterizer_$$corner.spef || status=1; done; \
-	cp $(foreach mode,$(HANDOFF_MODES),constraints/rasterizer_$(mode).sdc) constraints/rasterizer_common.sdc $(HANDOFF_DIR)/sdc/ || status=1; \
-	cp $$top/activity/activity.tcl $(HANDOFF_DIR)/activity/rasterizer.tcl || status=1; \
-	cp $$tile/activity/activity.tcl $(HANDOFF_DIR)/activity/histogram_tile.tcl || status=1; \
-	for rail in VDD VSS; do \
-	  cp $$top/ir/$$rail.voltage.csv $(HANDOFF_DIR)/ir/rasterizer_$$rail.voltage.csv || status=1; \
-	  cp $$tile/ir/$$rail.voltage.csv $(HANDOFF_DIR)/ir/histogram_tile_$$rail.voltage.csv || status=1; \
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/rasterizer.gds || status=1; \
+	cp $(HANDOFF_TOP)/layout/final.v $(HANDOFF_DIR)/netlist/rasterizer.v || status=1; \
+	cp $(HANDOFF_TOP)/layout/final.pg.v $(HANDOFF_DIR)/netlist/rasterizer.pg.v || status=1; \
+	cp $(HANDOFF_TILE)/layout/final.pg.v $(HANDOFF_DIR)/netlist/histogram_tile.pg.v || status=1; \
+	for corner in SS TT FF; do \
+	  cp $(HANDOFF_TOP)/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/rasterizer_$$corner.spef || status=1; \
 	done; \
-	python3 scripts/ir_per_instance.py maps --level $$top --name rasterizer --out $(HANDOFF_DIR)/ir \
-	  --top-def $(IR_TOP_DEF) --block-lef $(IR_TILE_LEF) || status=1; \
-	python3 scripts/ir_per_instance.py maps --level $$tile --name histogram_tile --out $(HANDOFF_DIR)/ir || status=1; \
-	$(MAKE) --no-print-directory handoff-views || status=1; \
-	$(or $(PYTHON_EXE),python3) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  count = sum(1 for inst in layout.top_cell().each_inst() if inst.cell.name == "histogram_tile"); \
-	  print(f"{sys.argv[1]}: {layout.top_cell().name} with {count} histogram_tile instances"); sys.exit(count != 8)' \
-	  $(HANDOFF_DIR)/rasterizer.gds || status=1; \
-	for item in $(HANDOFF_ITEMS); do \
-	  if [ ! -s $(HANDOFF_DIR)/$$item ]; then echo "FAIL handoff: $$item is missing"; status=1; fi; \
+	for mode in $(HANDOFF_MODES); do \
+	  cp $(HANDOFF_TOP)/timing/$$mode/SS/effective.sdc $(HANDOFF_DIR)/sdc/rasterizer_$$mode.sdc || status=1; \
 	done; \
-	if [ $$status = 0 ]; then echo "handoff: $(words $(HANDOFF_ITEMS)) items in $(HANDOFF_DIR)"; else echo "handoff: incomplete"; fi; \
+	for level in rasterizer histogram_tile; do \
+	  cp $(HANDOFF_WORK)/$$level/activity/activity.tcl $(HANDOFF_DIR)/activity/$$level.tcl || status=1; \
+	  for rail in VDD VSS; do \
+	    cp $(HANDOFF_WORK)/$$level/ir/$$rail.voltage.csv $(HANDOFF_DIR)/ir/$${level}_$$rail.voltage.csv || status=1; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) --output-sync=target handoff-maps \
+	  $(addprefix handoff-view-,$(HANDOFF_CORNERS)) handoff-saif-rasterizer handoff-saif-histogram_tile || status=1; \
+	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --signoff-report $(HANDOFF_TOP)/report.json \
+	  $(addprefix --judged ,$(HANDOFF_JUDGED)) || status=1; \
 	exit $$status
+
+# Self-test: a copy of the hand-off with one view left out and one emptied must fail
+handoff-selftest:
+	@mkdir -p $(EXTRAS_SELFTEST)
+	@tests/cases/handoff_faults.sh $(HANDOFF_DIR) $(EXTRAS_SELFTEST)/handoff; \
+	scripts/expect_failure handoff_views $(EXTRAS_SELFTEST)/handoff_views.log \
+	  'FAIL handoff: spef/rasterizer_TT.spef is missing' 'FAIL handoff: activity/rasterizer.saif is empty' -- \
+	  $(HANDOFF_PYTHON) scripts/check_handoff.py $(EXTRAS_SELFTEST)/handoff --signoff-report $(HANDOFF_TOP)/report.json
