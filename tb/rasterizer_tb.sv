@@ -137,6 +137,9 @@ module rasterizer_tb;
   int acq_edges_in_reset;
   int acq_edges_released;
   int acq_ready_low_edges;
+  int acq_ready_high_edges;
+  int acq_edges_since_accept;
+  bit entry_watched;
 
   // Histogram side
   int hist_ready_percent;
@@ -254,6 +257,8 @@ module rasterizer_tb;
 
   always @(posedge acq_clk) begin
     if (!rst_n || !acq_rst_n) begin
+      if (acq_edges_in_reset == 0)
+        entry_watched = acq_ready_high_edges >= 2 && acq_edges_since_accept >= 4;
       acq_edges_in_reset++;
       acq_edges_released = 0;
     end else begin
@@ -269,6 +274,21 @@ module rasterizer_tb;
       acq_ready_low_edges++;
     else
       acq_ready_low_edges = 0;
+
+    // Reset entry
+    // A reset pin reaches acq_tready through two synchronizer stages, so acq_tready holds for the
+    // first three edges of a reset. This is checked only where nothing else could lower it: it was
+    // high at the last two edges and no beat has been taken since four edges before the reset.
+    if (entry_watched && acq_edges_in_reset <= RESET_ENTRY_EDGES && acq_tready !== 1'b1)
+      fail_now($sformatf("acq_tready is %b %0d acq_clk edges into a reset, before the synchronizers could pass it",
+                         acq_tready, acq_edges_in_reset));
+    if (acq_edges_in_reset > RESET_ENTRY_EDGES || (acq_tvalid === 1'b1 && acq_tready === 1'b1))
+      entry_watched = 0;
+    acq_ready_high_edges = (acq_tready === 1'b1) ? acq_ready_high_edges + 1 : 0;
+    if (acq_tvalid === 1'b1 && acq_tready === 1'b1)
+      acq_edges_since_accept = 0;
+    else if (acq_edges_since_accept < 1000)
+      acq_edges_since_accept++;
 
     // Handshake
     if (acq_tvalid === 1'b1 && acq_tready === 1'b1) begin
@@ -1458,6 +1478,9 @@ module rasterizer_tb;
     acq_edges_in_reset = 0;
     acq_edges_released = 0;
     acq_ready_low_edges = 0;
+    acq_ready_high_edges = 0;
+    acq_edges_since_accept = 0;
+    entry_watched = 0;
     hist_ready_percent = 100;
     clk_cycle = 0;
     core_edges_in_reset = 0;
