@@ -29,6 +29,13 @@ module rasterizer_tb;
   localparam int RESET_ENTRY_EDGES = 3;
   localparam int RESET_EXIT_EDGES = 2;
 
+  // The FIFO's read side leaves reset on the seventh clk edge with both pins high: two synchronizer
+  // stages and five delay stages. Its running flag then crosses two acq_clk stages, and acq_tready
+  // is registered behind it, so acq_tready is seen high at the third acq_clk edge after that at the
+  // earliest (the fourth unless the first coincides with the clk edge).
+  localparam int READ_SIDE_EXIT_EDGES = 7;
+  localparam int RUNNING_EDGES_MIN = 3;
+
   // Input FIFO: eight entries, plus the pin register and the beat the parser holds
   localparam int FIFO_DEPTH = 8;
   localparam int HELD_BEATS_MAX = FIFO_DEPTH + 2;
@@ -146,6 +153,9 @@ module rasterizer_tb;
   longint clk_cycle;
   int core_edges_in_reset;
   int core_edges_released;
+  int link_edges_released;
+  realtime read_side_exit_time;
+  int acq_edges_running;
   bit held_valid;
   logic [HIST_WIDTH-1:0] held_data;
   logic held_last;
@@ -275,6 +285,15 @@ module rasterizer_tb;
     else
       acq_ready_low_edges = 0;
 
+    // Reset exit: acq_tready waits for the read side of the FIFO to run
+    if (!rst_n || !acq_rst_n)
+      acq_edges_running = 0;
+    else if (link_edges_released >= READ_SIDE_EXIT_EDGES && $realtime > read_side_exit_time && acq_edges_running < 1000)
+      acq_edges_running++;
+    if (rst_n && acq_rst_n && acq_tready === 1'b1 && acq_edges_running < RUNNING_EDGES_MIN)
+      fail_now($sformatf("acq_tready rose %0d acq_clk edges after the FIFO's read side left reset, before its running flag could cross",
+                         acq_edges_running));
+
     // Reset entry
     // A reset pin reaches acq_tready through two synchronizer stages, so acq_tready holds for the
     // first three edges of a reset. This is checked only where nothing else could lower it: it was
@@ -365,6 +384,13 @@ module rasterizer_tb;
       core_edges_in_reset = 0;
       if (core_edges_released < 1000)
         core_edges_released++;
+    end
+    if (!rst_n || !acq_rst_n) begin
+      link_edges_released = 0;
+    end else if (link_edges_released < 1000) begin
+      link_edges_released++;
+      if (link_edges_released == READ_SIDE_EXIT_EDGES)
+        read_side_exit_time = $realtime;
     end
 
     if (!rst_n && core_edges_in_reset > RESET_ENTRY_EDGES && hist_tvalid !== 1'b0)
@@ -1485,6 +1511,9 @@ module rasterizer_tb;
     clk_cycle = 0;
     core_edges_in_reset = 0;
     core_edges_released = 0;
+    link_edges_released = 0;
+    read_side_exit_time = 0;
+    acq_edges_running = 0;
     held_valid = 0;
     held_data = '0;
     held_last = 0;
