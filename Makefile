@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 BUILD ?= build
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -26,14 +27,36 @@ help:
 	@echo "make handoff    the hand-off views in build/handoff"
 	@echo "make checks xcheck scan-shift flat-timing ir-instances equiv   the own checks"
 
+# CI runs in two lanes at fixed thread counts. The top's sign-off groups, whose
+# mutant runs take most of the time, run beside all the rest, which takes one
+# part at a time in the second job slot.
+CI_TOP_JOBS ?= 8
+CI_JOBS ?= 4
+
+.PHONY: ci-function-histogram_tile ci-function-rasterizer ci-layout
+
+ci:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target THREADS=$(CI_JOBS) SIGNOFF_JOBS=$(CI_JOBS) \
+	  CHECKS_THREADS=$(CI_JOBS) ci-function-rasterizer ci-layout
+
 # Sign-off groups on the sources alone: lock, design description, bench and,
 # since RTL freeze, coverage at both levels, and mutants at the top, whose draw
 # covers the tile's RTL too
 ci-function:
-	signoff run signoff/histogram_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-histogram_tile ci-function-rasterizer
+
+ci-function-histogram_tile:
+	signoff run signoff/histogram_tile.toml --only lock,design,bench,coverage -j $(CI_JOBS) \
 	  --out $(BUILD)/signoff/ci_histogram_tile
-	signoff run signoff/rasterizer.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+
+ci-function-rasterizer:
+	signoff run signoff/rasterizer.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) \
 	  --out $(BUILD)/signoff/ci_rasterizer
+
+ci-layout: ci-function-histogram_tile place equiv ci-early checks checks-selftest equiv-selftest
+
+# The own checks read the placed levels
+checks checks-selftest: | place
 
 # Constraints and taps of every level on its placed layout
 ci-early: place views
@@ -42,14 +65,13 @@ ci-early: place views
 	    --out $(BUILD)/signoff/early_$$level || exit 1; \
 	done
 
-ci: ci-function place equiv ci-early checks checks-selftest equiv-selftest
-
 # Whole sign-off of each level on its final layout, tile first, the top's power
 # and IR drop during the self-test, then the own checks
 signoff: layout views
 	status=0; \
 	for level in $(LEVELS_TOP_LAST); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
+	    || status=1; \
 	done; \
 	signoff run signoff/rasterizer_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/rasterizer_self_test || status=1; \
