@@ -1,60 +1,161 @@
 Integration notes
 =================
 
-The rasterizer is delivered as a hard block for the acquisition ASIC, which places four of them, one per
-input channel. This page lists what chip integration needs to place, supply, clock and test it. Figures
-come from the runs named in ``runs/`` and the README, and any figure on a path into or out of an SRAM is
-an estimate, since the macro has a typical view only.
+The rasterizer is delivered as a hard block for the acquisition ASIC, which places four of them, one
+per input channel. The block is 472.176 um wide and 337.770 um tall and holds eight histogram tiles
+and 16 SRAM macros. This page gives what chip integration needs to place, supply, clock and test it.
+
+Figures come from the sign-off of both levels in ``runs/signoff-3.rst`` (runs ``signoff-tile-2`` and
+``signoff-top-2`` in ``runs/runs.csv``) and from the project's own checks made on the same layouts,
+which the same record lists. The SRAM has a typical view only, which serves every corner, so a figure
+that rests on it is marked as an estimate.
 
 Views
 -----
 
-``make handoff`` collects the views in ``build/handoff/``:
+``make handoff`` writes the views into ``build/handoff/`` from the signed-off layouts and the
+sign-off runs' output folders (``build/signoff/rasterizer`` and ``build/signoff/histogram_tile``).
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
-   * - View
-     - Contents
-   * - GDS
-     - The top with its eight tile instances merged in; the SRAMs stay as abstract cells to be replaced by
-       the memory compiler's layout
-   * - LEF
+   * - File
+     - Contents and source
+   * - ``rasterizer.gds``
+     - The top with its eight ``histogram_tile`` instances, whose layout the stream merges in from
+       the tile's GDS. The SRAMs are abstract cells, to be replaced by the memory compiler's layout.
+   * - ``netlist/rasterizer.v``
+     - The routed netlist of the top, as sign-off exported it
+   * - ``netlist/rasterizer.pg.v``, ``netlist/histogram_tile.pg.v``
+     - The netlists for LVS, with the ``VDD`` and ``VSS`` connections of every cell, tile and SRAM
+   * - ``views/rasterizer.lef``
      - Outline, pins and obstructions of the top
-   * - Liberty
-     - Timing views at SS, TT and FF, each written in a session of its own
-   * - Netlists
-     - The routed netlist, and the one with supply pins for LVS
-   * - SPEF
-     - Extracted parasitics per corner
-   * - SDC
-     - One file per mode: func, shift and mbist
-   * - Activity and IR
-     - The power-virus activity that sign-off's power analysis used, and the IR maps per rail
+   * - ``views/rasterizer_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing views at SS, TT and FF, each written in an OpenROAD session of its own from sign-off's
+       database and that corner's parasitics. Arcs through an SRAM are estimates.
+   * - ``spef/rasterizer_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Sign-off's parasitics per corner. The kit has one set of wire parameters, so the three files
+       are the same.
+   * - ``sdc/rasterizer_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - The constraints of each mode as sign-off's timing read them at SS, written out by the timer,
+       with every port budget resolved against a register clock pin. The self-test runs on the
+       functional clocks with scan off, so ``mbist`` equals ``func``.
+   * - ``activity/rasterizer.saif``, ``activity/histogram_tile.saif``
+     - The power-virus activity of each level in SAIF (see below)
+   * - ``activity/rasterizer.tcl``, ``activity/histogram_tile.tcl``
+     - The same activity in the form that sign-off's power analysis reads
+   * - ``ir/<level>_VDD.voltage.csv``, ``ir/<level>_VSS.voltage.csv``
+     - The node voltages of sign-off's static IR analysis at the workload's power, per level and rail
+   * - ``ir/<level>_VDD.png``, ``ir/<level>_VSS.png``
+     - Maps of the same drop
 
-Outline and pins
-----------------
+The target ends with ``scripts/check_handoff.py``, which lists every file above and fails if one is
+missing or empty or does not begin as its format does. It also fails unless the GDS has the hash that
+the top's sign-off recorded for the GDS it judged, with eight tile instances that hold their cells.
+The tile's timing views and abstract, which the top's views read, are held to their hashes in the
+same way. When the build folder has moved on to a later layout, ``HANDOFF_GDS`` can name a copy of the
+signed-off GDS, which then has to pass the same hash. ``make handoff-selftest`` runs the check on a
+copy from ``tests/cases/handoff_faults.sh`` that lacks the TT parasitics and has an empty SAIF, and it
+must fail on both.
 
-The block is 472.176 um wide and 337.770 um tall. The acquisition stream, both resets, the test access
-port, the scan ports and the core clock are on the west edge, with ``clk`` within 3 um of the
-southwest corner. The histogram stream is on the east edge. Pins are on M4 and M6. The block routes
-signals on M1 to M7 and uses M8 and M9 for supply only, so nothing of the chip may route over it.
+The SAIF files come from the analysis's own activity with ``scripts/activity_saif.py``. They hold the
+toggle count and the time high of every pin and port over the workload run of the bench (29,672 ns at
+1 ps resolution), the run that sign-off's power check used. ``make handoff`` reads each one back onto
+its netlist with OpenSTA's ``read_saif``, the top's with ``sdc/rasterizer_func.sdc``. All 71,455 pins
+of the tile annotate, and 138,984 of the top's 140,546. The other 1,562 belong to cells whose names
+hold a slash (the synchronizers, reset synchronizers and test access port, which synthesis kept as
+modules). A SAIF name cannot hold a slash, so these cells are written as nested instances, which
+OpenSTA leaves unmatched on the flat netlist.
+
+Placement and orientation
+-------------------------
+
+The block must be placed in R0. Its supply straps follow the chip's bump grid from its lower left
+corner (see `Power`_), so that corner must lie where the bump centres fall at (25 + 50i, 25 + 50j) um
+from it, with VDD bumps where i + j is even. The layout, the timing views and the IR analysis are of
+R0 alone. The four blocks are the same layout, so they differ only in where they stand.
+
+The block routes signals on M1 to M7 and uses M8 and M9 for supply only, so no chip signal may route
+over it.
+
+Pins
+----
+
+Signal pins are on the west and east edges, on M4 and M6. The north and south edges have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+   * - West
+     - ``acq_*`` (stream, ``acq_clk``, ``acq_rst_n``)
+     - 134
+     - M4 and M6
+   * - West
+     - ``clk``, within 3 um of the southwest corner
+     - 1
+     - M4
+   * - West
+     - ``rst_n``, ``jtag_*``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 40
+     - M4 and M6
+   * - East
+     - ``hist_*``
+     - 75
+     - M4 and M6
+   * - Top face
+     - ``VDD`` and ``VSS`` straps
+     - 75 and 74
+     - M9
 
 Clocks and resets
 -----------------
 
-``clk`` must arrive at the southwest corner pin, since the block's tree starts there. Inside the block it
-reaches every register and SRAM clock pin after at most about 480 ps at SS, with about 85 ps of skew,
-which the chip's tree balances against the other rasterizers towards the 595 ps target. ``acq_clk`` and
-``jtag_tck`` are asynchronous to ``clk`` and to each other. Each reset must be held low for at least
-10.24 ns with ``clk`` and ``acq_clk`` running, as the specification derives. ``jtag_trst_n`` clears the
-test access port without a clock and must be asserted at power-up.
+``clk`` enters at its pin near the southwest corner, where the block's trunk starts. The four
+rasterizers are the same block, so the chip's tree lines them up by delivering ``clk`` to each of
+their pins at the same time. Another sink of the core clock, such as the display memory controller,
+is balanced against the pin arrival plus the block's insertion below.
+
+.. list-table:: Insertion from the clk pin (signoff-3)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean arrival at the top's registers, which the port budgets count from
+     - 464 ps
+     - 366 ps
+     - 312 ps
+   * - Latest clock pin, tiles and SRAMs included (target 595 ps)
+     - 517.4 ps
+     -
+     - 356.5 ps
+   * - Skew over all 44,910 clock pins (target 100 ps)
+     - 92.1 ps (estimate)
+     -
+     - 75.6 ps (estimate)
+
+The mean arrivals are those of sign-off's timing check in the functional mode. The latest pin and the
+skew come from the flat timing over both levels, which times func at SS and FF alone. The earliest
+clock pin at both corners is an SRAM's, so the skew is an estimate.
+
+``acq_clk`` and ``jtag_tck`` have trees of their own, with a mean arrival of 145 ps and 151 ps at SS.
+They are asynchronous to ``clk`` and to each other. Each reset must be held low for at least
+10.24 ns with ``clk`` and ``acq_clk`` running, as :doc:`specification` derives. ``jtag_trst_n``
+clears the test access port without a clock and must be asserted at power-up.
 
 Port budgets
 ------------
 
 The block's timing assumes the budgets below outside it, counted from the mean clock arrival at its
-port registers. Drivers are BUFx4_ASAP7_75t_R and loads 4 fF.
+registers. Drivers are BUFx4_ASAP7_75t_R and loads 4 fF. The hand-off SDC holds them per mode.
 
 .. list-table::
    :header-rows: 1
@@ -71,20 +172,63 @@ port registers. Drivers are BUFx4_ASAP7_75t_R and loads 4 fF.
 Power
 -----
 
-Supply comes from the chip's 50 um checkerboard of VDD and VSS bumps, with bump centres at (25 + 50i,
-25 + 50j) um from the block's lower left corner, VDD where i + j is even. Each bump's 16 um pad lands
-on the block's M9 straps of its rail. M9 (vertical) and M8 (horizontal) carry 2 um VDD and VSS
-straps in pairs at a pitch of 6.25 um, VDD centred at 23.4375 + 6.25k um and VSS at 26.5625 + 6.25k
-um from the lower left corner, so each pad covers two whole straps of its rail. The block's supply
-pins are these M9 straps.
-The block's own drop budget is 2.0% from the bumps and 0.4% inside each tile, at the power-virus
-workload's power.
+Supply comes from the chip's 50 um checkerboard of VDD and VSS bumps. Each bump's 16 um pad lands on
+the block's M9 straps of its rail. M9 (vertical) and M8 (horizontal) carry 2 um VDD and VSS straps in
+pairs at a pitch of 6.25 um, VDD centred at 23.4375 + 6.25k um and VSS at 26.5625 + 6.25k um from the
+lower left corner, so each pad covers two whole straps of its rail. The block's supply pins are these
+M9 straps.
+
+The specification allows 3% static drop per rail at 1.25 times the power-virus power at SS, which is
+2.4% at the workload's power. The block splits it between its levels as below. The chip's drop from
+its supply to the bumps is not part of these figures and comes on top.
+
+.. list-table:: Static IR drop at the workload's power, SS (signoff-3)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Share
+     - Limit
+     - Result
+   * - Top, bumps to tile pins, SRAMs and top cells
+     - 2.0%
+     - 1.18% VDD, 1.22% VSS (estimate)
+   * - Inside a tile
+     - 0.4%
+     - 0.29%
+   * - Each tile instance, both together
+     - 2.4%
+     - 0.76% to 1.50%, worst ``u_tile_7`` on VSS (estimate)
+   * - Top during the memory self-test, all 16 SRAMs accessed
+     - 2.0%
+     - 1.19% VDD, 1.22% VSS (estimate)
+
+The workload draws 89.9 mW at the top, tiles included, and 7.75 mW in each tile, and the self-test
+window 141.7 mW. The top's figures are estimates, since most of the power is in the SRAMs. The
+drop per tile instance is ``make ir-instances``, and the self-test analysis is
+``signoff/rasterizer_self_test.toml``.
 
 Test
 ----
 
-Scan has 16 chains: chains 0 to 14 in ``clk``, through the tiles' chains and the top's flops, and chain
-15 in ``acq_clk``. Chain lengths are listed in ``build/rasterizer/scan_chains.txt``. Every chain
-inverts once per flop, because the scan flops have only an inverted output. Shift runs at 100 MHz
-with ``scan_en`` and ``test_mode`` at 1, which also opens every clock gate. The memory self-test is run
-over the test access port as :doc:`interface` describes.
+Scan has 16 chains. Chains 0 to 14 shift on ``clk`` through the tiles' chains and the top's flops, and
+chain 15 on ``acq_clk``. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, which also
+opens every clock gate and takes the resets straight from their pins. The chains of the signed-off
+layout are listed in ``build/rasterizer/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 14
+     - ``clk``
+     - 2,962 to 3,072
+   * - 15
+     - ``acq_clk``
+     - 1,181
+
+Every chain inverts once per flop, because the scan flops have only an inverted output, so a chain
+of odd length returns its input inverted at ``scan_out``. The synchronizers and the test access port
+stay off the chains. The memory self-test runs over the test access port as :doc:`interface`
+describes.
