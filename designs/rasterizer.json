@@ -77,7 +77,8 @@
       "+test=malformed",
       "+test=clear",
       "+test=self_test",
-      "+test=self_test_reset"
+      "+test=self_test_reset",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -180,6 +180,7 @@ module rasterizer_tb;
   realtime self_test_start_time;
   int self_tests_passed;
   logic [15:0] fail_allowed[$];
+  logic [STATUS_LENGTH-1:0] status_read;
 
   // Failure and success
   function automatic void fail_now(string message);
@@ -555,6 +556,7 @@ module rasterizer_tb;
       fail_now($sformatf("STATUS has unknown bits: %h", value[48:0]));
     if (!scoreboard.status(int'(value[16:1]), int'(value[32:17]), int'(value[48:33])))
       fail_now(scoreboard.failure);
+    status_read = value[STATUS_LENGTH-1:0];
     $display("%0.3f ns: STATUS %0d dropped configurations, %0d dropped waveforms, %0d discarded batches",
              now_ns(), value[16:1], value[32:17], value[48:33]);
   endtask
@@ -749,6 +751,14 @@ module rasterizer_tb;
       end
       packet.beats.push_back(beat);
     end
+    return packet;
+  endfunction
+
+  // A waveform packet of one beat, which is dropped and counted
+  function automatic rasterizer_packet one_beat_waveform();
+    rasterizer_packet packet;
+    packet = new();
+    packet.beats.push_back('{user: 1'b0, last: 1'b1, data: random_bits()});
     return packet;
   endfunction
 
@@ -1453,6 +1463,38 @@ module rasterizer_tb;
     finish_pass();
   endtask
 
+  // The dropped-waveform count driven to its limit and beyond, then cleared by rst_n
+  task automatic check_dropped_waveforms(input int expected);
+    check_status();
+    if (int'(status_read[32:17]) != expected)
+      fail_now($sformatf("STATUS reads %0d dropped waveforms, expected %0d", status_read[32:17], expected));
+  endtask
+
+  task automatic test_saturation();
+    start_up();
+    hist_ready_percent = 100;
+    acq_gap_percent = 0;
+
+    repeat (COUNT_LIMIT - 4)
+      send(one_beat_waveform());
+    wait_sent();
+    wait_cycles(40);
+    check_dropped_waveforms(COUNT_LIMIT - 4);
+
+    // Eight more, of which four find the count at its limit
+    repeat (8)
+      send(one_beat_waveform());
+    wait_sent();
+    wait_cycles(40);
+    check_dropped_waveforms(COUNT_LIMIT);
+
+    at_phase(1, 0.3);
+    pulse_resets(1, 0, 0, RESET_MINIMUM_NS, 0.0);
+    wait_cycles(20);
+    check_dropped_waveforms(0);
+    finish_pass();
+  endtask
+
   // Watchdog
   task automatic watchdog();
     #(watchdog_ns * 1ns);
@@ -1471,6 +1513,7 @@ module rasterizer_tb;
       "clear": test_clear();
       "self_test": test_self_test();
       "self_test_reset": test_self_test_reset();
+      "saturation": test_saturation();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
