@@ -46,11 +46,13 @@ rasterizer_PIN_LAYERS_VERTICAL := M5
 rasterizer_SIGNAL_LAYERS := M2-M7
 rasterizer_CLOCK_LAYERS := M6-M7
 
-# Grid: M5 and M6 straps as in the tile where cells stand, M7 straps in VDD
-# and VSS pairs 5.4 um apart, so each crosses every M6 strap of a tile.
+# Grid: M5 and M6 straps as in the tile where cells stand. M7 straps in VDD
+# and VSS pairs 1.2 um apart at a twelfth of the tile pitch (113.184 um), with
+# a pair on the middle of every tile, where the analysis feeds each of the
+# tile's M6 supply pins.
 # M8 and M9 as a mesh of 2 um VDD and VSS pairs, eight to the 50 um bump pitch
 # (bump pitch, strap width, pair pitch), supply pins on M9.
-rasterizer_GRID_STRAPS := M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 4.856 10.8 2.7
+rasterizer_GRID_STRAPS := M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 0.656 9.432 9.552
 rasterizer_BUMP_GRID := 50 2 6.25
 rasterizer_GRID_PIN_LAYERS := M9
 rasterizer_GRID_CONNECTS := M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.114
