@@ -22,7 +22,7 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make place      both levels to detailed placement"
 	@echo "make layout     both levels to GDS"
-	@echo "make ci         what continuous integration runs (about 20 minutes)"
+	@echo "make ci         what continuous integration runs (about 17 minutes on 12 cores)"
 	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
 	@echo "make handoff    the hand-off views in build/handoff"
 	@echo "make checks xcheck scan-shift flat-timing ir-instances equiv   the own checks"
