@@ -51,13 +51,13 @@ sign-off runs' output folders (``build/signoff/rasterizer`` and ``build/signoff/
      - Maps of the same drop
 
 The target ends with ``scripts/check_handoff.py``, which lists every file above and fails if one is
-missing or empty or does not begin as its format does. It also fails unless the GDS has the hash that
-the top's sign-off recorded for the GDS it judged, with eight tile instances that hold their cells.
-The tile's timing views and abstract, which the top's views read, are held to their hashes in the
+missing or empty, or lacks its format's header or the top's name. It also fails unless the GDS has the
+hash that the top's sign-off recorded for the GDS it judged, with eight tile instances that hold their
+cells. The tile's timing views and abstract, which the top's views read, are held to their hashes in the
 same way. When the build folder has moved on to a later layout, ``HANDOFF_GDS`` can name a copy of the
-signed-off GDS, which then has to pass the same hash. ``make handoff-selftest`` runs the check on a
-copy from ``tests/cases/handoff_faults.sh`` that lacks the TT parasitics and has an empty SAIF, and it
-must fail on both.
+signed-off GDS, which then has to pass the same hash. ``make handoff-selftest`` runs the check on a copy
+from ``tests/cases/handoff_faults.sh`` that lacks the TT parasitics and has an empty SAIF, and it must
+fail on both.
 
 The SAIF files come from the analysis's own activity with ``scripts/activity_saif.py``. They hold the
 toggle count and the time high of every pin and port over the workload run of the bench (29,672 ns at
