@@ -212,8 +212,8 @@ Test
 
 Scan has 16 chains. Chains 0 to 14 shift on ``clk`` through the tiles' chains and the top's flops, and
 chain 15 on ``acq_clk``. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, which also
-opens every clock gate and takes the resets straight from their pins. The chains of the signed-off
-layout are listed in ``build/rasterizer/scan_chains.txt``.
+opens every clock gate and takes the resets straight from their pins. The lengths below are those of
+the signoff-3 layout, and ``make place`` lists every chain's flops in ``build/rasterizer/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
