@@ -73,8 +73,11 @@ def sha256(path):
 
 
 def check_judged(pairs, report):
-    with open(report) as handle:
-        judged = json.load(handle).get("inputs", {})
+    try:
+        with open(report) as handle:
+            judged = json.load(handle).get("inputs", {})
+    except (OSError, ValueError) as error:
+        return [f"cannot read the sign-off report: {error}"]
     failures = []
     for pair in pairs:
         key, _, path = pair.partition("=")
