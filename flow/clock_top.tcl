@@ -121,8 +121,7 @@ foreach column {0 1 2 3} {
 # in the band's middle, one stage later than its gate taps. The SRAMs' own
 # gates drive nothing but the macro and get taps of their own, which are
 # balanced to clock the SRAMs a set lead before the registers, since every
-# macro input needs about 50 ps of hold. They hang from the column node like
-# the gate taps, so that they come early enough for that lead.
+# macro input needs about 50 ps of hold.
 foreach tile $tiles {
   set pin [$tile findITerm clk]
   lassign [center [$pin getBBox]] x y
@@ -140,7 +139,7 @@ foreach column {0 1 2 3} {
   foreach region {spine half_a half_b} y [list $spine_y [expr {($core_y0 + $band_y) / 2}] \
     [expr {($band_y + $sram_top) / 2}]] {
     foreach kind {registers gates macros} {
-      set source [expr {$region ne "spine" && $kind eq "registers" ? $band_net : $column_net}]
+      set source [expr {$region ne "spine" && $kind ne "gates" ? $band_net : $column_net}]
       dict set taps ${region}_${kind}_$column \
         [tree_buffer clock_${region}_${kind}_$column $tap_buffer $x $y $source]
     }

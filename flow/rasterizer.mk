@@ -70,16 +70,15 @@ rasterizer_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_NODE_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
 rasterizer_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
-rasterizer_CLOCK_MACRO_LEAD := 90
+rasterizer_CLOCK_MACRO_LEAD := 55
 rasterizer_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 rasterizer_CLOCK_MAX_SLEW := 60
 rasterizer_CLOCK_MAX_SKEW := 30
 
 # Hold is repaired with a few ps in hand for extraction. SRAM inputs need about
 # 50 ps of hold, which the repair reads from the macro's view; the SRAMs are
-# clocked 90 ps ahead of the registers for it. Their inputs have over 500 ps
-# of setup slack at SS and their read data 135 ps of hold at FF, so the lead
-# costs no path (runs/top-13.rst).
+# clocked 55 ps ahead of the registers for it, as far as the 100 ps skew
+# target over every register and SRAM clock pin allows (runs/top-13.rst).
 rasterizer_HOLD_MARGIN := 4
 
 # ECO on the routed database: hold at the SRAM inputs comes out a few ps short
