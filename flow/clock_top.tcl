@@ -122,10 +122,17 @@ foreach column {0 1 2 3} {
 # gates drive nothing but the macro and get taps of their own, which are
 # balanced to clock the SRAMs a set lead before the registers, since every
 # macro input needs about 50 ps of hold.
+#
+# The buffers of one column would stack up around its node, a hot spot of
+# the supply under the tiles, so the taps stand apart by kind and the tiles'
+# buffers by row, a set spread from the node.
+set spread $env(CLOCK_SPREAD)
 foreach tile $tiles {
   set pin [$tile findITerm clk]
   lassign [center [$pin getBBox]] x y
   set column [lsearch -real $tile_column_x [microns [[$tile getBBox] xMin]]]
+  set row [lsearch -real $tile_row_y [microns [[$tile getBBox] yMin]]]
+  set x [expr {$x + ($row ? $spread : -$spread) / 2.0}]
   set name clock_tile_[regsub -all {\W} [$tile getName] {}]
   set net [tree_buffer $name $tap_buffer $x [expr {[lindex $tile_row_y 0] - 3}] [lindex $column_nets $column]]
   $pin disconnect
@@ -138,10 +145,10 @@ foreach column {0 1 2 3} {
   set band_net [tree_buffer clock_band_$column $node_buffer $x $band_y $column_net]
   foreach region {spine half_a half_b} y [list $spine_y [expr {($core_y0 + $band_y) / 2}] \
     [expr {($band_y + $sram_top) / 2}]] {
-    foreach kind {registers gates macros} {
+    foreach kind {registers gates macros} offset {-1 1 2} {
       set source [expr {$region ne "spine" && $kind ne "gates" ? $band_net : $column_net}]
       dict set taps ${region}_${kind}_$column \
-        [tree_buffer clock_${region}_${kind}_$column $tap_buffer $x $y $source]
+        [tree_buffer clock_${region}_${kind}_$column $tap_buffer [expr {$x + $offset * $spread}] $y $source]
     }
   }
 }
@@ -241,6 +248,7 @@ clock_tree_synthesis -clk_nets $build_nets -buf_list $clock_buffers -root_buf [l
 set pad_buffer $env(CLOCK_PAD_BUFFER)
 set macro_lead $env(CLOCK_MACRO_LEAD)
 set pads {}
+set pad_counts [dict create]
 set pad_delay 30.0
 estimate_parasitics -placement
 set ranked {}
@@ -283,9 +291,11 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set source [$input getNet]
     lassign [$inst getLocation] x y
+    dict incr pad_counts $group
+    set step [expr {round([dict get $pad_counts $group] * $spread / 4.0 * $dbu)}]
     set name clock_pad_[llength $pads]
     set pad [odb::dbInst_create $block [$db findMaster $pad_buffer] $name]
-    $pad setLocation $x $y
+    $pad setLocation $x [expr {$y - $step}]
     $pad setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK

@@ -71,6 +71,8 @@ rasterizer_CLOCK_NODE_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
 rasterizer_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
 rasterizer_CLOCK_MACRO_LEAD := 55
+# Taps of one column stand 6 um apart, and their delay buffers 1.5 um
+rasterizer_CLOCK_SPREAD := 6
 rasterizer_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 rasterizer_CLOCK_MAX_SLEW := 60
 rasterizer_CLOCK_MAX_SKEW := 30
