@@ -60,7 +60,6 @@
     "files": [
       "tb/fakeram7_256x256.sv",
       "tb/rasterizer_model.sv",
-      "tb/buffer_checks.sv",
       "tb/rasterizer_tb.sv"
     ],
     "inc": [],

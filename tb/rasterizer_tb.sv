@@ -1389,6 +1389,16 @@ module rasterizer_tb;
     return waveform_packet(samples, BEATS_PER_WAVEFORM);
   endfunction
 
+  // A waveform cut short after word 3, with a fault marker in each of words 0 to 3
+  function automatic rasterizer_packet cut_marked_waveform();
+    waveform_t samples;
+    samples = random_waveform();
+    for (int macro = 0; macro < 4; macro++)
+      samples[macro*WORD_WIDTH +: WORD_WIDTH] = (macro % 2 == 0) ? fakeram_fault_pkg::MARKER_EVEN
+                                                                  : fakeram_fault_pkg::MARKER_ODD;
+    return waveform_packet(samples, 8);
+  endfunction
+
   // Self-test and resets: jtag_tck stopped through rst_n, faulty macros found, a start bit left at 1
   task automatic test_self_test_reset();
     logic busy;
@@ -1458,6 +1468,31 @@ module rasterizer_tb;
     send_batch(3, random_offset());
     tap_idle(100);
     read_self_test(busy, done);
+    wait_quiet();
+    check_status();
+
+    // Words 0 to 3 of a waveform cut short reach macros 0 to 3 of its half and no others. Half B gets
+    // one behind a batch of one in half A, and half A one after rst_n, so that no later word at
+    // address 0 covers them. Every other macro last took a word without a marker, so the self-test
+    // with faults on finds exactly macros 0 to 3 of each half.
+    at_phase(1, 0.6);
+    pulse_resets(1, 0, 0, RESET_MINIMUM_NS, 0.0);
+    send_batch(1, random_offset());
+    send(cut_marked_waveform());
+    wait_sent();
+    wait_cycles(100);
+    at_phase(1, 0.2);
+    pulse_resets(1, 0, 0, RESET_MINIMUM_NS, 0.0);
+    send(cut_marked_waveform());
+    wait_sent();
+    wait_cycles(100);
+    fakeram_fault_pkg::faults_on = 1'b1;
+    fail_allowed = '{16'h0F0F};
+    write_start(0);
+    write_start(1);
+    run_self_test_to_done();
+    fakeram_fault_pkg::faults_on = 1'b0;
+    fail_allowed = '{16'h0000};
     wait_quiet();
     check_status();
     finish_pass();
