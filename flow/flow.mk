@@ -51,7 +51,7 @@ endef
 # Settings that every layout stage of level $(1) sees. The thread count stays
 # out of them, since results do not depend on it.
 layout_settings = PLATFORM_DIR='$(PLATFORM_DIR)' LEVEL='$(1)' BUILD_DIR='$(BUILD)/$(1)' \
-  SDC='$($(1)_SDC)' LIBS='$($(1)_LIBS)' DONT_USE='$(DONT_USE)' \
+  SDC='$($(1)_SDC)' LIBS='$($(1)_LIBS)' DONT_USE='$(DONT_USE)' $(if $($(1)_HOLD_CELLS),HOLD_CELLS='$($(1)_HOLD_CELLS)') \
   MACRO_LEFS='$($(1)_MACRO_LEFS)' SIGNAL_LAYERS='$($(1)_SIGNAL_LAYERS)' \
   CLOCK_LAYERS='$($(1)_CLOCK_LAYERS)' CORE_UTILIZATION='$($(1)_CORE_UTILIZATION)' \
   CORE_ASPECT='$($(1)_CORE_ASPECT)' CORE_MARGIN='$($(1)_CORE_MARGIN)' \

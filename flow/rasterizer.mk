@@ -83,6 +83,11 @@ rasterizer_CLOCK_MAX_SKEW := 30
 # target over every register and SRAM clock pin allows (runs/top-13.rst).
 rasterizer_HOLD_MARGIN := 4
 
+# At FF the lead shrinks with the tree's delays while the SRAM's typical-only
+# view keeps its hold, so every write data bit needs some delay. The delay
+# cells give it in one cell where the smallest buffer took a chain.
+rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # ECO on the routed database: hold at the SRAM inputs comes out a few ps short
 # of the margin once the wires are extracted, so it is repaired again there,
 # with room for the difference to sign-off's own extraction

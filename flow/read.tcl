@@ -45,6 +45,11 @@ if {$::clock_tree_built} {
 }
 source $platform/setRC.tcl
 set_dont_use $env(DONT_USE)
+# Hold repair may take the delay cells where a level frees them, in place of
+# chains of small buffers
+if {[info exists env(HOLD_CELLS)]} {
+  unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
+}
 if {[string match *.odb $env(STAGE_INPUT)]} {
   set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
 }
