@@ -121,7 +121,9 @@ foreach column {0 1 2 3} {
 # in the band's middle, one stage later than its gate taps. The SRAMs' own
 # gates drive nothing but the macro and get taps of their own, which are
 # balanced to clock the SRAMs a set lead before the registers, since every
-# macro input needs about 50 ps of hold.
+# macro input needs about 50 ps of hold. They hang from the column node like
+# the gate taps, one stage ahead of the band's node, or they come too late for
+# that lead.
 #
 # The buffers of one column would stack up around its node, a hot spot of
 # the supply under the tiles, so the taps stand apart by kind and the tiles'
@@ -146,7 +148,7 @@ foreach column {0 1 2 3} {
   foreach region {spine half_a half_b} y [list $spine_y [expr {($core_y0 + $band_y) / 2}] \
     [expr {($band_y + $sram_top) / 2}]] {
     foreach kind {registers gates macros} offset {-1 1 2} {
-      set source [expr {$region ne "spine" && $kind ne "gates" ? $band_net : $column_net}]
+      set source [expr {$region ne "spine" && $kind eq "registers" ? $band_net : $column_net}]
       dict set taps ${region}_${kind}_$column \
         [tree_buffer clock_${region}_${kind}_$column $tap_buffer [expr {$x + $offset * $spread}] $y $source]
     }

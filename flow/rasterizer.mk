@@ -70,7 +70,7 @@ rasterizer_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_NODE_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
 rasterizer_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
-rasterizer_CLOCK_MACRO_LEAD := 55
+rasterizer_CLOCK_MACRO_LEAD := 60
 # Taps of one column stand 6 um apart, and their delay buffers 1.5 um
 rasterizer_CLOCK_SPREAD := 6
 rasterizer_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -79,7 +79,7 @@ rasterizer_CLOCK_MAX_SKEW := 30
 
 # Hold is repaired with a few ps in hand for extraction. SRAM inputs need about
 # 50 ps of hold, which the repair reads from the macro's view; the SRAMs are
-# clocked 55 ps ahead of the registers for it, as far as the 100 ps skew
+# clocked 60 ps ahead of the registers for it, as far as the 100 ps skew
 # target over every register and SRAM clock pin allows (runs/top-13.rst).
 rasterizer_HOLD_MARGIN := 4
 
