@@ -22,10 +22,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair on extracted wires, hold with scan_en free
+# Repair on extracted wires. Slew is repaired with the test pins free, since
+# under case analysis their trees count as constant and keep the slew of their
+# loads unrepaired, and hold with scan_en free.
 global_route -start_incremental
 repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 global_connect

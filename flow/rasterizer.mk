@@ -70,7 +70,7 @@ rasterizer_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_NODE_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
 rasterizer_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
-rasterizer_CLOCK_MACRO_LEAD := 60
+rasterizer_CLOCK_MACRO_LEAD := 40
 # Taps of one column stand 6 um apart, and their delay buffers 1.5 um
 rasterizer_CLOCK_SPREAD := 6
 rasterizer_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -79,8 +79,9 @@ rasterizer_CLOCK_MAX_SKEW := 30
 
 # Hold is repaired with a few ps in hand for extraction. SRAM inputs need about
 # 50 ps of hold, which the repair reads from the macro's view; the SRAMs are
-# clocked 60 ps ahead of the registers for it, as far as the 100 ps skew
-# target over every register and SRAM clock pin allows (runs/top-13.rst).
+# clocked 40 ps ahead of the mean register arrival for it. The latest
+# registers come about 55 ps after that mean, so this is as far as the 100 ps
+# skew target over every register and SRAM clock pin allows (runs/top-13.rst).
 rasterizer_HOLD_MARGIN := 4
 
 # At FF the lead shrinks with the tree's delays while the SRAM's typical-only
@@ -89,10 +90,11 @@ rasterizer_HOLD_MARGIN := 4
 rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ECO on the routed database: hold at the SRAM inputs comes out a few ps short
-# of the margin once the wires are extracted, so it is repaired again there,
-# with room for the difference to sign-off's own extraction
+# of the margin once the wires are extracted, so it is repaired again there.
+# A margin of 3 ps left sign-off's hold at +8 ps (run top-19); 5 ps took 1,200
+# more buffers and 30 ps of setup.
 rasterizer_ECO_SETUP_MARGIN := 0
-rasterizer_ECO_HOLD_MARGIN := 5
+rasterizer_ECO_HOLD_MARGIN := 3
 
 rasterizer_ROUTE_ADJUSTMENTS :=
 
