@@ -333,7 +333,9 @@ the pin channels, the spine registers and each tile's clock pin. Near and far si
 mix of wire and buffers, and the skew holds at both SS and FF. Trunk and branches use LVT or SLVT
 buffers on M6 and M7 with double width and spacing. The insertion budget is 300 ps from the corner pin
 to the farthest tile clock pin and 260 ps inside the tile, 560 ps in all against the 595 ps target, and
-the skew target is 100 ps over every register and macro clock pin. A tile's clock pin is at the
+the skew target is 100 ps over every register and macro clock pin. The SRAMs are clocked 40 ps ahead of
+the registers' mean arrival for their 50 ps of input hold. The latest registers come about 55 ps after
+that mean, so the skew target allows no more (``runs/top-13.rst``), and hold cells give the rest. A tile's clock pin is at the
 southwest corner of its south edge.
 
 Power
@@ -342,7 +344,10 @@ Power
 Supply comes from a 50 um checkerboard of VDD and VSS bumps, so each rail has one bump per 5,000 um2.
 Each bump is a 16 um pad on M9. The top grid has M9 (vertical) and M8 (horizontal) meshes of 2 um
 VDD and VSS straps, eight pairs to the 50 um bump pitch and centred on the bump rows and columns, and
-M7 straps that reach the tiles' M6 straps and M5 straps over the macros. The tile grid has M1 and M2
+M7 straps in VDD and VSS pairs 1.2 um apart at a twelfth of the tile pitch (9.432 um), with a pair on
+the middle of every tile, that reach the tiles' M6 straps and M5 straps over the macros. The
+analysis feeds a tile's current into the middle of each of its M6 pins, so that pair sets the drop at
+the tile pins (``runs/top-14.rst``). The tile grid has M1 and M2
 rails and M5 and M6 straps, and its supply pins are the M6 straps.
 
 The limit is 3% static drop per rail at 1.25 times power-virus power at SS. Static drop scales with
@@ -350,8 +355,9 @@ current, so that is 2.4% at the workload's power, shared as 2.0% from the bumps 
 and top cells, and 0.4% inside a tile. Our first estimate of the workload is 7 mW per tile (about
 1.2 W/mm2, nearly all in clocked flops), 27 mW of SRAMs and about 15 mW of top logic, so about 100 mW
 in all and about 9.5 mA per bump. An SRAM's view gives about 3 mW of clock power at 1.0625 GHz, and
-1 mW is added per instance so that an accessed macro reaches 4 mW. Idle macros, clock-gated, then
-count about 1.1 mW instead of 0.2 mW, which errs on the safe side. SRAM power figures are estimates,
+1.25 mW is added per instance so that an accessed macro reaches 4.04 mW (2.79 mW from the view at SS
+in every cycle). Idle macros, clock-gated, then count about 1.35 mW instead of 0.2 mW, which errs on
+the safe side. SRAM power figures are estimates,
 since the macro has only a typical view.
 
 Port budgets
