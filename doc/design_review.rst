@@ -70,13 +70,14 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - high
      - Split changed to 2.0% at the top and 0.4% in the tile; bumps feed through their 16 um pads;
        wide M8 and M9 straps.
-     - ``signoff`` ir at both levels and ``make ir-instances`` (``runs/top-12.rst``, ``runs/signoff-3.rst``)
+     - ``signoff`` ir at both levels, ``make ir-instances`` and ``make ir-hotspots`` (``runs/top-12.rst``,
+       ``runs/top-14.rst``, ``runs/signoff-4.rst``)
    * - R9
      - Adding 4 mW to every macro on top of its own clock power gives 112 mW of SRAM power against
        about 15 mW.
      - medium
-     - Each macro's clock is gated by its enable, and 1 mW is added per macro.
-     - ``signoff`` power, with ``macro_mw`` from the specification (``runs/signoff-3.rst``)
+     - Each macro's clock is gated by its enable, and 1.25 mW is added per macro.
+     - ``signoff`` power, with ``macro_mw`` from the specification (``runs/signoff-4.rst``)
    * - R10
      - About 650 um from the corner to the farthest tile pin costs 325 ps with RVT repeaters, and
        595 ps of insertion fails.
@@ -124,8 +125,10 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
    * - L6
      - Macro inputs need about 50 ps of hold.
      - low
-     - The pin channels leave room for delay cells, and the input registers sit there.
-     - ``signoff`` slack, hold at the fast corner at the top
+     - The pin channels leave room for delay cells, and the input registers sit there. The SRAMs are
+       clocked 40 ps ahead, as far as the 100 ps skew target allows.
+     - ``signoff`` slack, hold at the fast corner at the top; ``scripts/sram_paths.py`` and
+       ``make flat-timing`` (``runs/top-13.rst``)
    * - S1
      - Static IR averages SRAM activity over the run, so no macro is ever analysed at 4 mW, although
        the reader stays on one macro for 1,024 cycles and the self-test runs all 16.
@@ -133,7 +136,7 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - IR is also analysed over a window of the self-test, in which all 16 macros are accessed in
        every cycle.
      - ``signoff/rasterizer_self_test.toml`` (power and ir), run by ``make signoff``
-       (``runs/signoff-3.rst``); an accessed macro counts 3.79 mW there, as ``signoff/pending`` notes
+       (``runs/signoff-4.rst``); an accessed macro counts 4.04 mW there
    * - S2
      - An asynchronous assertion of ``acq_tready``'s gate violates the decimator's setup, and an
        asynchronous reset copy can advance the waveform count while suppressing the last write.
