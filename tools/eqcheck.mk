@@ -91,3 +91,32 @@ equiv-selftest: equiv-histogram_tile $(EQUIV_DIR)/histogram_tile/in/swapped.v
 	  else \
 	    echo "equiv-selftest: failed, exit $$status where 1 was due"; exit 1; \
 	  fi
+
+# A mutant of the corner-turn buffer against the RTL, the unit alone with the
+# SRAMs as library cells. EQUIV_MUTANT names its patch.
+EQUIV_MUTANT ?= tests/cases/mutants/21_capture_holding.patch
+EQUIV_MUTANT_DIR := $(EQUIV_DIR)/corner_buffer_mutant
+EQUIV_UNIT_RTL := rtl/rasterizer_pkg.sv rtl/clock_gate.sv rtl/sram_256x256.sv rtl/corner_buffer.sv
+
+.PHONY: equiv-mutant
+equiv-mutant: $(EQUIV_MUTANT) $(EQUIV_UNIT_RTL) tools/eqcheck/corner_buffer_mutant.yaml tools/eqcheck/mutant_synth.tcl
+	@rm -rf $(EQUIV_MUTANT_DIR) && mkdir -p $(EQUIV_MUTANT_DIR)/in
+	@cp -r rtl $(EQUIV_MUTANT_DIR)/in/ && patch -s -d $(EQUIV_MUTANT_DIR)/in -p1 < $(EQUIV_MUTANT)
+	@echo "corner_buffer: equivalence reference"
+	@$(SYNTH_EXE) ref --top corner_buffer --threads $(EQUIV_THREADS) $(addprefix --lib ,$(rasterizer_SYNTH_LIBS)) \
+	  --findings $(EQUIV_MUTANT_DIR)/in/ref.v.findings -o $(EQUIV_MUTANT_DIR)/in/ref.v $(EQUIV_UNIT_RTL) \
+	  > $(EQUIV_MUTANT_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_MUTANT_DIR)/ref.log; exit 1; }
+	@echo "corner_buffer: synthesis of $(notdir $(EQUIV_MUTANT))"
+	@SYNTH_TOP=corner_buffer SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_LIBS='$(rasterizer_SYNTH_LIBS)' \
+	  SYNTH_RTL='$(addprefix $(EQUIV_MUTANT_DIR)/in/,$(EQUIV_UNIT_RTL))' SYNTH_OUT=$(EQUIV_MUTANT_DIR)/in \
+	  $(SYNTH_EXE) tools/eqcheck/mutant_synth.tcl > $(EQUIV_MUTANT_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(EQUIV_MUTANT_DIR)/synth.log; exit 1; }
+	@sed -e "s|@LIBERTY@|$(call equiv_quote,$(rasterizer_SYNTH_LIBS))|" tools/eqcheck/corner_buffer_mutant.yaml \
+	  > $(EQUIV_MUTANT_DIR)/job.yaml
+	@echo "corner_buffer: equivalence of $(notdir $(EQUIV_MUTANT))"
+	@cd $(EQUIV_MUTANT_DIR) && start=$$(date +%s); \
+	  $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict:' run.log | sed 's/^.*Verdict: /corner_buffer: /'; \
+	  echo "corner_buffer: exit $$status after $$(( $$(date +%s) - start )) s, log $(EQUIV_MUTANT_DIR)/run.log"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  grep -q 'Verdict: EQUIVALENT (exit 0)' run.log || { echo "corner_buffer: exit 0 without a verdict of equivalence"; exit 1; }
