@@ -21,3 +21,12 @@ top-12,2026-12-25,8014acc,rasterizer,GDS,8.5,0.0,7.8,0,0,38246,5742.2,M8 and M9 
 signoff-tile-2,2026-12-25,8014acc,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,SIGNOFF PASS on the RTL of 751d137; layout of signoff-tile unchanged; see runs/signoff-3.rst
 signoff-top-2,2026-12-25,8014acc,rasterizer,sign-off,21.2,0.0,7.6,0,0,38246,5742.2,SIGNOFF PASS; IR 1.22%; power 89.9 mW; mutants 96.7% and 90%; flat insertion 517 ps and skew 92 ps at SS; RTL freeze at 751d137; see runs/signoff-3.rst
 signoff-clean,2026-12-25,2f54bc6,both,sign-off,21.2,0.0,7.6,0,0,38246,5742.2,make signoff on a clean clone: same DEF at both levels; SIGNOFF PASS tile and top; self-test IR and own checks pass; 100 minutes; see runs/signoff-3.rst
+top-13,2026-12-26,e231cf2,rasterizer,GDS,25.4,0.0,8.9,0,0,34970,5508.2,SRAM taps on the column nodes and a 90 ps lead; 3366 hold cells (6682 before); sign-off setup +37.8 and hold +8.6 ps; flat skew 122.0 ps at SS fails the 100 ps target; see runs/top-13.rst
+top-14,2026-12-26,69694cd,rasterizer,GDS,17.8,0.0,8.8,0,0,34263,5486.2,M7 pairs at 9.432 um with a pair on every tile's middle; top IR 1.22% -> 0.80%; per instance 0.75% to 1.08%; see runs/top-14.rst
+top-15,2026-12-26,69694cd-dirty,rasterizer,GDS,12.1,0.0,8.5,0,0,34222,5482.8,clock taps of a column 6 um apart and delay buffers 1.5 um apart; column node spots 4.15 -> 3.27 mV; self-test IR 0.98%; see runs/top-14.rst
+tile-6,2026-12-26,3b18354-dirty,histogram_tile,GDS,161.6,0.0,12.3,0,0,17874,3065.1,2 sites of padding around clock cells; tile IR 1.81 -> 1.87 mV; taken back
+top-16,2026-12-26,3b18354,rasterizer,GDS,12.3,0.0,7.0,0,0,40311,6037.5,lead 55 ps with SRAM taps on the band nodes on the new grid: 9279 hold buffers; see runs/top-13.rst
+top-17,2026-12-26,619ceca,rasterizer,GDS,22.4,0.0,8.0,0,0,41116,5848.6,delay cells HB1-HB4xp67 free for hold repair: 9403 hold cells at less area
+top-18,2026-12-26,a697e5e,rasterizer,GDS,37.1,0.0,5.2,0,0,38044,5732.2,SRAM taps on the column nodes with a 60 ps lead: 6084 hold cells; flat skew 114.0 ps fails; sign-off electrical fails on 95 scan enable pins (415 ps slew); IR 0.80%; self-test IR 0.92%
+top-19,2026-12-26,a697e5e-dirty,rasterizer,GDS,69.8,0.0,4.6,0,0,36870,5663.6,ECO hold margin 3 ps: 4910 hold cells; sign-off hold +8.0 ps
+top-21,2026-12-26,c45b003,rasterizer,GDS,18.6,0.0,7.4,0,0,40726,5826.2,lead 40 ps; ECO repairs slew with the test pins free; sign-off slack and electrical pass; flat skew 88.0 ps at SS; IR 0.80%; self-test IR 0.92%; see runs/top-13.rst

@@ -105,7 +105,7 @@ lead itself stays at 40 ps, the most that the skew target allows.
      - 1,547
      - 40,726
      - +18.6, +7.4 ps
-     - see below
+     - 88.0 ps
 
 Cell area went from 6,038 um2 (top-16) to 5,849 um2 (top-17) with the delay cells at about the
 same count. The power of the top hardly moves with the hold cells, which switch only with write
