@@ -246,7 +246,8 @@ The asynchronous FIFO and the parser belong to both domains, so either reset cle
 pointers, both pointer synchronizers, ``acq_input`` and the parser. ``acq_tready`` comes from an
 ``acq_clk`` register and falls first. The acquisition-side logic enters reset on the same edge or
 later, and the parser and the FIFO's read side only after ``acq_tready`` has fallen. ``acq_tready``
-rises again only when both domains are out of reset.
+holds for the first three ``acq_clk`` edges of a reset, and rises again only when both domains are out
+of reset and the read side's running flag has crossed into ``acq_clk``.
 
 The minimum reset length follows from the synchronizer depths. Let Ta = 1.28 ns and Tc = 0.941 ns,
 and let the pin fall at time 0. A ``reset_sync`` output follows its pin after two edges, or three when
@@ -390,7 +391,8 @@ Verification
 
 The testbench is self-checking against a reference model written from :doc:`interface`. Its runs
 include the power-virus workload, random traffic with configuration changes and output backpressure,
-each reset alone and together at minimum length, malformed packets, clear at every phase, and the
+each reset alone and together at minimum length, malformed packets, STATUS counters driven to their
+65,535 limit and past it, clear at every phase, and the
 memory self-test over the test access port at each phase of traffic. The workload run prints the batch
 time, which must be 8,192 cycles. The project's own scripts add a scan shift simulation through every
 chain, a four-state simulation in which no control output is unknown after reset, flat timing across
