@@ -5,9 +5,9 @@ The rasterizer is delivered as a hard block for the acquisition ASIC, which plac
 per input channel. The block is 472.176 um wide and 337.770 um tall and holds eight histogram tiles
 and 16 SRAM macros. This page gives what chip integration needs to place, supply, clock and test it.
 
-Figures come from the sign-off of both levels in ``runs/signoff-3.rst`` (runs ``signoff-tile-2`` and
-``signoff-top-2`` in ``runs/runs.csv``) and from the project's own checks made on the same layouts,
-which the same record lists. The SRAM has a typical view only, which serves every corner, so a figure
+Figures come from the sign-off of both levels in ``runs/signoff-4.rst`` (release 1.0, ``make signoff``
+on a clean clone of commit 0529c85) and from the project's own checks made in the same run on the
+same layouts. The SRAM has a typical view only, which serves every corner, so a figure
 that rests on it is marked as an estimate.
 
 Views
@@ -121,7 +121,7 @@ rasterizers are the same block, so the chip's tree lines them up by delivering `
 their pins at the same time. Another sink of the core clock, such as the display memory controller,
 is balanced against the pin arrival plus the block's insertion below.
 
-.. list-table:: Insertion from the clk pin (signoff-3)
+.. list-table:: Insertion from the clk pin (signoff-4)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -130,23 +130,23 @@ is balanced against the pin arrival plus the block's insertion below.
      - TT
      - FF
    * - Mean arrival at the top's registers, which the port budgets count from
-     - 464 ps
-     - 366 ps
-     - 312 ps
+     - 451 ps
+     - 356 ps
+     - 304 ps
    * - Latest clock pin, tiles and SRAMs included (target 595 ps)
-     - 517.4 ps
+     - 522.0 ps
      -
-     - 356.5 ps
+     - 356.9 ps
    * - Skew over all 44,910 clock pins (target 100 ps)
-     - 92.1 ps (estimate)
+     - 88.0 ps (estimate)
      -
-     - 75.6 ps (estimate)
+     - 70.5 ps (estimate)
 
 The mean arrivals are those of sign-off's timing check in the functional mode. The latest pin and the
 skew come from the flat timing over both levels, which times func at SS and FF alone. The earliest
 clock pin at both corners is an SRAM's, so the skew is an estimate.
 
-``acq_clk`` and ``jtag_tck`` have trees of their own, with a mean arrival of 145 ps and 151 ps at SS.
+``acq_clk`` and ``jtag_tck`` have trees of their own, with a mean arrival of 145 ps and 121 ps at SS.
 They are asynchronous to ``clk`` and to each other. Each reset must be held low for at least
 10.24 ns with ``clk`` and ``acq_clk`` running, as :doc:`specification` derives. ``jtag_trst_n``
 clears the test access port without a clock and must be asserted at power-up.
@@ -182,7 +182,7 @@ The specification allows 3% static drop per rail at 1.25 times the power-virus p
 2.4% at the workload's power. The block splits it between its levels as below. The chip's drop from
 its supply to the bumps is not part of these figures and comes on top.
 
-.. list-table:: Static IR drop at the workload's power, SS (signoff-3)
+.. list-table:: Static IR drop at the workload's power, SS (signoff-4)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -191,19 +191,19 @@ its supply to the bumps is not part of these figures and comes on top.
      - Result
    * - Top, bumps to tile pins, SRAMs and top cells
      - 2.0%
-     - 1.18% VDD, 1.22% VSS (estimate)
+     - 0.75% VDD, 0.80% VSS (estimate)
    * - Inside a tile
      - 0.4%
      - 0.29%
    * - Each tile instance, both together
      - 2.4%
-     - 0.76% to 1.50%, worst ``u_tile_7`` on VSS (estimate)
+     - 0.75% to 1.08%, worst ``u_tile_7`` on VSS (estimate)
    * - Top during the memory self-test, all 16 SRAMs accessed
      - 2.0%
-     - 1.19% VDD, 1.22% VSS (estimate)
+     - 0.92% VDD, 0.82% VSS (estimate)
 
-The workload draws 89.9 mW at the top, tiles included, and 7.75 mW in each tile, and the self-test
-window 141.7 mW. The top's figures are estimates, since most of the power is in the SRAMs. The
+The workload draws 93.9 mW at the top, tiles included, and 7.75 mW in each tile, and the self-test
+window 145.5 mW. The top's figures are estimates, since most of the power is in the SRAMs. The
 drop per tile instance is ``make ir-instances``, and the self-test analysis is
 ``signoff/rasterizer_self_test.toml``.
 
@@ -213,7 +213,7 @@ Test
 Scan has 16 chains. Chains 0 to 14 shift on ``clk`` through the tiles' chains and the top's flops, and
 chain 15 on ``acq_clk``. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, which also
 opens every clock gate and takes the resets straight from their pins. The lengths below are those of
-the signoff-3 layout, and ``make place`` lists every chain's flops in ``build/rasterizer/scan_chains.txt``.
+the signoff-4 layout, and ``make place`` lists every chain's flops in ``build/rasterizer/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -30,3 +30,6 @@ top-17,2026-12-26,619ceca,rasterizer,GDS,22.4,0.0,8.0,0,0,41116,5848.6,delay cel
 top-18,2026-12-26,a697e5e,rasterizer,GDS,37.1,0.0,5.2,0,0,38044,5732.2,SRAM taps on the column nodes with a 60 ps lead: 6084 hold cells; flat skew 114.0 ps fails; sign-off electrical fails on 95 scan enable pins (415 ps slew); IR 0.80%; self-test IR 0.92%
 top-19,2026-12-26,a697e5e-dirty,rasterizer,GDS,69.8,0.0,4.6,0,0,36870,5663.6,ECO hold margin 3 ps: 4910 hold cells; sign-off hold +8.0 ps
 top-21,2026-12-26,c45b003,rasterizer,GDS,18.6,0.0,7.4,0,0,40726,5826.2,lead 40 ps; ECO repairs slew with the test pins free; sign-off slack and electrical pass; flat skew 88.0 ps at SS; IR 0.80%; self-test IR 0.92%; see runs/top-13.rst
+signoff-4-tile,2026-12-26,0529c85,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,make signoff on a clean clone: SIGNOFF PASS; layout equal to tile-5; see runs/signoff-4.rst
+signoff-4-top,2026-12-26,0529c85,rasterizer,sign-off,2.2,0.0,7.2,0,0,40726,5826.2,make signoff on a clean clone: SIGNOFF PASS recorded; IR 0.80%; self-test IR 0.92%; power 93.9 mW; mutants 100% and 100%; flat skew 88.0 ps; 115 minutes; see runs/signoff-4.rst
+release-tile,2026-12-26,0529c85,histogram_tile,release,161.6,0.0,12.1,0,0,17872,3065.3,signoff run --release: SIGNOFF PASS with lock and record; see runs/signoff-4.rst
