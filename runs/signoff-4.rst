@@ -91,6 +91,10 @@ The drop per tile instance, top plus tile, is 0.75% (``u_tile_0``, VSS) to 1.08%
 VSS). At 1.25 times the workload's power that is at most 1.34% against 3%. The whole
 ``make signoff`` took 115 minutes on this machine, shared with other work.
 
+``make handoff`` then built all 26 views in the clone (``handoff: 26 views in build/handoff, made
+from the files that sign-off judged, GDS with 8 tile instances``), and drew the IR maps in
+``doc/images``.
+
 Release bars
 ------------
 
