@@ -33,3 +33,4 @@ top-21,2026-12-26,c45b003,rasterizer,GDS,18.6,0.0,7.4,0,0,40726,5826.2,lead 40 p
 signoff-4-tile,2026-12-26,0529c85,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,make signoff on a clean clone: SIGNOFF PASS; layout equal to tile-5; see runs/signoff-4.rst
 signoff-4-top,2026-12-26,0529c85,rasterizer,sign-off,2.2,0.0,7.2,0,0,40726,5826.2,make signoff on a clean clone: SIGNOFF PASS recorded; IR 0.80%; self-test IR 0.92%; power 93.9 mW; mutants 100% and 100%; flat skew 88.0 ps; 115 minutes; see runs/signoff-4.rst
 release-tile,2026-12-26,0529c85,histogram_tile,release,161.6,0.0,12.1,0,0,17872,3065.3,signoff run --release: SIGNOFF PASS with lock and record; see runs/signoff-4.rst
+release-top,2026-12-26,0529c85,rasterizer,release,2.2,0.0,7.2,0,0,40726,5826.2,signoff run --release: SIGNOFF PASS with lock and record (30 passed); see runs/signoff-4.rst

@@ -100,3 +100,11 @@ Release bars
 
 ``signoff run --release`` cannot record figures, since it compares them with the record, so the
 release runs were made in the working tree after the record above, on the same layouts.
+
+.. code-block:: text
+
+   SIGNOFF PASS histogram_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rasterizer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs also pass ``lock`` and ``record``: the figures lie within 2% of the ones recorded
+above.
