@@ -25,3 +25,10 @@ if {[info exists env(FAST_LIBS)]} {
   check_run -allow STA-1556
 }
 check_run [dict get $stage_checks $env(STAGE)]
+
+# Hold repair in laypnr pads ends that already meet the margin, for coupling
+# and variation (RSZ-9495), up to 0.6% of the area: at the top that was 3,500
+# of 7,900 hold cells at the clock tree stage. Where a level's margins are the
+# aim (HOLD_MISSED_ONLY), its hold repairs take -hold_missed_only, which keeps
+# nothing in hand at ends that meet the margin; flow/read.tcl passes it on.
+set ::tool_hold_repair_options {-hold_missed_only}
