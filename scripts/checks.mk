@@ -206,3 +206,22 @@ ir-hotspots-selftest:
 	$(call ir_hotspots_expect,empty,'FAIL input' 'VSS.current.csv is empty') || status=1; \
 	$(call ir_hotspots_expect,missing,'FAIL input' 'instances.tsv is missing') || status=1; \
 	exit $$status
+
+# Hold cells of a top layout by the endpoint that each serves (scripts/hold_cells.py):
+# HOLD_STAGE names the database, final by default, or 8_cts, 9_route, 10_eco
+HOLD_STAGE ?= final
+HOLD_SCRIPT ?= scripts/hold_cells.tcl
+HOLD_DIR ?= $(BUILD)/hold_cells/$(HOLD_STAGE)
+HOLD_PARASITICS ?= $(if $(filter 8_cts 7_place,$(HOLD_STAGE)),placement,extract)
+
+.PHONY: hold-cells
+
+hold-cells:
+	@mkdir -p $(HOLD_DIR)
+	@PLATFORM_DIR='$(PLATFORM_DIR)' FAST_LIBS='$(rasterizer_FAST_LIBS)' SDC='$(rasterizer_SDC)' \
+	  THREADS='$(THREADS)' HOLD_HOOK='$(HOLD_HOOK)' HOLD_INPUT='$(BUILD)/rasterizer/$(HOLD_STAGE).odb' \
+	  HOLD_PARASITICS='$(HOLD_PARASITICS)' HOLD_REPORT='$(HOLD_DIR)/hold' \
+	  $(PNR) $(HOLD_SCRIPT) > $(HOLD_DIR)/hold_cells.log 2>&1 \
+	  || { tail -20 $(HOLD_DIR)/hold_cells.log; exit 1; }
+	@python3 scripts/hold_cells.py $(HOLD_DIR)/hold --chains $(BUILD)/rasterizer/scan_chains.txt \
+	  | tee $(HOLD_DIR)/hold_cells.txt
