@@ -247,12 +247,25 @@ clock_tree_synthesis -clk_nets $build_nets -buf_list $clock_buffers -root_buf [l
 # tiles count with the middle of their own tree. If the latest group is a
 # clock gate whose tree came out deep, well behind every other group, the
 # gate first skips its tap and hangs from the column node, one stage earlier.
-set pad_buffer $env(CLOCK_PAD_BUFFER)
+#
+# Arrivals are read on global routes: on placement estimates the groups in
+# the SRAM band came out 17 to 42 ps later once routed and those in the spine
+# 3 to 10 ps, which undid the balance (runs/top-22.rst). Each round takes the
+# coarse delay buffer or the fine one, whichever leaves the group nearer its
+# aim, so that the groups end within a quarter of the coarse step.
+lassign $env(CLOCK_PAD_BUFFER) pad_coarse pad_fine
+set pad_delays [dict create $pad_coarse 30.0]
+if {$pad_fine ne ""} {
+  dict set pad_delays $pad_fine 15.0
+}
 set macro_lead $env(CLOCK_MACRO_LEAD)
 set pads {}
 set pad_counts [dict create]
-set pad_delay 30.0
-estimate_parasitics -placement
+proc clock_parasitics {} {
+  global_route
+  estimate_parasitics -global_routing
+}
+clock_parasitics
 set ranked {}
 dict for {group mean} [tap_means] {
   if {![string match *_macros_* $group]} {
@@ -261,7 +274,7 @@ dict for {group mean} [tap_means] {
 }
 lassign [lsort -real -decreasing -index 0 $ranked] latest next
 lassign $latest mean group
-if {[llength $group] == 2 && $mean - [lindex $next 0] > $pad_delay / 2} {
+if {[llength $group] == 2 && $mean - [lindex $next 0] > [dict get $pad_delays $pad_coarse] / 2} {
   set gate [$block findInst [lindex $group 1]]
   set tap [$block findInst clock_[lindex $group 0]]
   set input [$gate findITerm CLK]
@@ -269,7 +282,7 @@ if {[llength $group] == 2 && $mean - [lindex $next 0] > $pad_delay / 2} {
   $input connect [[$tap findITerm A] getNet]
   puts [format "clock tree: %s (%.1f ps) moved to its column node" [lindex $group 1] $mean]
 }
-estimate_parasitics -placement
+clock_parasitics
 set target 0.0
 dict for {group mean} [tap_means] {
   if {![string match *_macros_* $group]} {
@@ -277,11 +290,20 @@ dict for {group mean} [tap_means] {
   }
 }
 puts [format "clock tree: groups balanced to a mean arrival of %.1f ps" $target]
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set added 0
   dict for {group mean} [tap_means] {
     set wanted [expr {[string match *_macros_* $group] ? $target - $macro_lead : $target}]
-    if {$wanted - $mean <= $pad_delay / 2} {
+    set deficit [expr {$wanted - $mean}]
+    set master ""
+    set best [expr {abs($deficit)}]
+    dict for {candidate delay} $pad_delays {
+      if {abs($deficit - $delay) < $best} {
+        set best [expr {abs($deficit - $delay)}]
+        set master $candidate
+      }
+    }
+    if {$master eq ""} {
       continue
     }
     if {[llength $group] == 2} {
@@ -296,7 +318,7 @@ for {set round 0} {$round < 8} {incr round} {
     dict incr pad_counts $group
     set step [expr {round([dict get $pad_counts $group] * $spread / 4.0 * $dbu)}]
     set name clock_pad_[llength $pads]
-    set pad [odb::dbInst_create $block [$db findMaster $pad_buffer] $name]
+    set pad [odb::dbInst_create $block [$db findMaster $master] $name]
     $pad setLocation $x [expr {$y - $step}]
     $pad setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
@@ -315,15 +337,25 @@ for {set round 0} {$round < 8} {incr round} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
-  set delays [lmap pad $pads {
-    expr {[get_property [get_pins [$pad getName]/Y] arrival_max_rise]
-      - [get_property [get_pins [$pad getName]/A] arrival_max_rise]}
-  }]
-  set pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  clock_parasitics
+  foreach master [dict keys $pad_delays] {
+    set delays {}
+    foreach pad $pads {
+      if {[[$pad getMaster] getName] eq $master} {
+        lappend delays [expr {[get_property [get_pins [$pad getName]/Y] arrival_max_rise]
+          - [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
+      }
+    }
+    if {[llength $delays]} {
+      dict set pad_delays $master [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+  }
 }
 foreach pad $pads {
   $pad setPlacementStatus FIRM
   set_dont_touch [$pad getName]
 }
-puts [format "clock tree: %d delay buffers of about %.1f ps in front of early groups" [llength $pads] $pad_delay]
+dict for {master delay} $pad_delays {
+  set count [llength [lmap pad $pads {expr {[[$pad getMaster] getName] eq $master ? $pad : [continue]}}]]
+  puts [format "clock tree: %d delay buffers %s of about %.1f ps in front of early groups" $count $master $delay]
+}

@@ -20,11 +20,23 @@ if {$env(CLOCK_TRUNK) ne ""} {
 }
 
 # Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again with the latencies in place
+# constraints are read again with the latencies in place. A level that
+# balances its tree on global routes (CTS_WIRES) is repaired on them too.
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set routed_wires [expr {$env(CTS_WIRES) eq "global_route"}]
+proc stage_parasitics {} {
+  if {$::routed_wires} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {$routed_wires} {
+  global_route
+}
+stage_parasitics
 
 set reports $build/reports
 file mkdir $reports
@@ -38,6 +50,9 @@ report_clock_skew -hold >> $reports/cts_skew.txt
 # Setup is repaired in functional mode. Scan enable is then freed for the
 # hold repair, so that the shift paths into the scan inputs get their hold
 # buffers too.
+if {$routed_wires} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
@@ -46,8 +61,11 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
 check_placement
+if {$routed_wires} {
+  global_route -end_incremental
+}
 
-estimate_parasitics -placement
+stage_parasitics
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded \
   -fields {fanout cap slew} -corner slow > $reports/cts_setup.txt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -format full_clock_expanded \

@@ -72,7 +72,7 @@ late_settings = FAST_LIBS='$($(1)_FAST_LIBS)' CLOCK_BUFFERS='$($(1)_CLOCK_BUFFER
   CLOCK_TRUNK_BUFFER='$($(1)_CLOCK_TRUNK_BUFFER)' \
   CLOCK_NODE_BUFFER='$($(1)_CLOCK_NODE_BUFFER)' CLOCK_TAP_BUFFER='$($(1)_CLOCK_TAP_BUFFER)' \
   CLOCK_PAD_BUFFER='$($(1)_CLOCK_PAD_BUFFER)' CLOCK_MACRO_LEAD='$($(1)_CLOCK_MACRO_LEAD)' $(if $($(1)_CLOCK_SPREAD),CLOCK_SPREAD='$($(1)_CLOCK_SPREAD)') \
-  HOLD_MARGIN='$($(1)_HOLD_MARGIN)' \
+  HOLD_MARGIN='$($(1)_HOLD_MARGIN)' CTS_WIRES='$($(1)_CTS_WIRES)' \
   ROUTE_ADJUSTMENTS='$($(1)_ROUTE_ADJUSTMENTS)' FILL_CELLS='$(FILL_CELLS)'
 
 # One layout stage: $(1) level, $(2) stage, $(3) script, $(4) input, $(5) output,
@@ -191,3 +191,14 @@ views: $(foreach level,$(LEVELS),$(if $($(level)_VIEW_SDC),views-$(level)))
 layout: $(foreach level,$(LEVELS),final-$(level))
 images: $(foreach level,$(LEVELS),image-$(level))
 FORCE:
+
+# A script of one's own on a level's database with the settings of a stage,
+# for trials: make try LEVEL=rasterizer TRY_SCRIPT=FILE TRY_INPUT=ODB [TRY_STAGE=cts]
+TRY_STAGE ?= cts
+.PHONY: try
+try:
+	@mkdir -p $(dir $(TRY_LOG))
+	@$(call layout_settings,$(LEVEL)) $(call late_settings,$(LEVEL)) THREADS='$(THREADS)' STAGE='$(TRY_STAGE)' \
+	  STAGE_INPUT='$(TRY_INPUT)' STAGE_HOOK='$(PNR_STAGE_HOOK)' $(PNR) $(TRY_SCRIPT) > $(TRY_LOG) 2>&1 \
+	  || { tail -20 $(TRY_LOG); exit 1; }
+TRY_LOG ?= $(BUILD)/try/$(notdir $(basename $(TRY_SCRIPT))).log

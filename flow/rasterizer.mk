@@ -69,8 +69,10 @@ rasterizer_CLOCK_TRUNK_STEP := 200
 rasterizer_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_NODE_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
-rasterizer_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L
+rasterizer_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 rasterizer_CLOCK_MACRO_LEAD := 40
+# The tree is balanced, and the stage repaired, on global routes
+rasterizer_CTS_WIRES := global_route
 # Taps of one column stand 6 um apart, and their delay buffers 1.5 um
 rasterizer_CLOCK_SPREAD := 6
 rasterizer_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
