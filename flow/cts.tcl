@@ -56,7 +56,7 @@ if {$routed_wires} {
 repair_design
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_hold $env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement

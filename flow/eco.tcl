@@ -30,7 +30,7 @@ repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+repair_hold $env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement

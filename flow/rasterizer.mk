@@ -85,6 +85,9 @@ rasterizer_CLOCK_MAX_SKEW := 30
 # registers come about 55 ps after that mean, so this is as far as the 100 ps
 # skew target over every register and SRAM clock pin allows (runs/top-13.rst).
 rasterizer_HOLD_MARGIN := 4
+# Hold repair adds cells only where an end misses the margin: padding the ends
+# that meet it took 3,500 of 7,900 hold cells at the tree (runs/top-22.rst)
+rasterizer_HOLD_MISSED_ONLY := 1
 
 # At FF the lead shrinks with the tree's delays while the SRAM's typical-only
 # view keeps its hold, so every write data bit needs some delay. The delay

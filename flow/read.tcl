@@ -70,7 +70,19 @@ proc check_constraints {} {
   }
 }
 
-# Checks of the tool set's own for the end of the stage
+# Checks of the tool set's own for the end of the stage, and the options
+# that its hold repair needs beyond OpenROAD's (tools/)
+set ::tool_hold_repair_options {}
 if {$env(STAGE_HOOK) ne ""} {
   source $env(STAGE_HOOK)
+}
+
+# Hold repair to a margin. Where a level sets HOLD_MISSED_ONLY, only the
+# ends that miss the margin get cells, with the tool set's own options for it.
+proc repair_hold {margin} {
+  set options {}
+  if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) eq "1"} {
+    set options $::tool_hold_repair_options
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
 }
