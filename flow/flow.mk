@@ -63,7 +63,7 @@ layout_settings = PLATFORM_DIR='$(PLATFORM_DIR)' LEVEL='$(1)' BUILD_DIR='$(BUILD
   MACRO_GRIDS='$($(1)_MACRO_GRIDS)' ARRANGEMENT='$($(1)_ARRANGEMENT)' \
   MACRO_HALO='$($(1)_MACRO_HALO)' PLACE_DENSITY='$($(1)_PLACE_DENSITY)' \
   SCAN_CHAINS='$($(1)_SCAN_CHAINS)' SCAN_EXCLUDE='$($(1)_SCAN_EXCLUDE)' \
-  BLOCK_SCAN_CHAINS='$($(1)_BLOCK_SCAN_CHAINS)'
+  BLOCK_SCAN_CHAINS='$($(1)_BLOCK_SCAN_CHAINS)' $(if $($(1)_SCAN_BY_CLOCK_GROUP),SCAN_BY_CLOCK_GROUP='$($(1)_SCAN_BY_CLOCK_GROUP)')
 
 # Settings of the stages from the clock tree on, which also time the fast corner
 late_settings = FAST_LIBS='$($(1)_FAST_LIBS)' CLOCK_BUFFERS='$($(1)_CLOCK_BUFFERS)' \

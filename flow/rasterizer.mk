@@ -112,3 +112,5 @@ rasterizer_GDS_BLACK_BOXES := fakeram7_256x256
 rasterizer_SCAN_CHAINS := clk 15 acq_clk 1
 rasterizer_BLOCK_SCAN_CHAINS := histogram_tile $(BUILD)/histogram_tile/scan_chains.txt
 rasterizer_SCAN_EXCLUDE := sync_bit reset_sync jtag_tap
+# Each chain takes its flops clock group by clock group (flow/scan_stitch.tcl)
+rasterizer_SCAN_BY_CLOCK_GROUP := 1

@@ -60,6 +60,50 @@ proc remove_dangling {net} {
   }
 }
 
+# Clock group of a chain element, as the top's clock tree will drive it
+# (flow/clock_top.tcl): the clock gate that drives a flop, or else the tap of
+# its column and region (spine above the SRAMs, halves A and B of their band);
+# a block's chain is a group of its own. Levels without SRAMs or tiles have one
+# region and column.
+set core [$block getCoreArea]
+set core_y0 [$core yMin]
+set sram_top $core_y0
+set tile_centers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  if {[string match fakeram* [$master getName]]} {
+    set sram_top [expr {max($sram_top, [$box yMax])}]
+  } else {
+    lappend tile_centers [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set tile_centers [lsort -integer -unique $tile_centers]
+set column_bounds [lmap left [lrange $tile_centers 0 end-1] right [lrange $tile_centers 1 end] {
+  expr {($left + $right) / 2}
+}]
+set band_y [expr {($core_y0 + $sram_top) / 2}]
+proc clock_group {element} {
+  lassign $element kind inst
+  if {$kind ne "flop"} {
+    return "block [$inst getName]"
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return "gate [[$driver getInst] getName]"
+  }
+  lassign [$inst getLocation] x y
+  set column 0
+  foreach bound $::column_bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  set region [expr {$y >= $::sram_top ? "spine" : ($y >= $::band_y ? "half_b" : "half_a")}]
+  return "free $column $region"
+}
+
 set chain_base 0
 set listing [open $build/scan_chains.txt w]
 puts $listing "# chain, scan input, scan output, length, inversions; then the flops from input to output"
@@ -138,6 +182,23 @@ foreach {clock chains} $env(SCAN_CHAINS) {
     set west [lsort -integer -index 1 [lrange $run 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 1 [lrange $run $half end]]
     set members [lmap item [concat $west $east] {lindex $item 2}]
+
+    # Where a level asks (SCAN_BY_CLOCK_GROUP), the chain then takes the flops
+    # of one clock group after another, in the order in which the groups first
+    # come along that path, so that it passes between taps once a group and not
+    # at every other flop (runs/top-24.rst)
+    if {[info exists env(SCAN_BY_CLOCK_GROUP)] && $env(SCAN_BY_CLOCK_GROUP) eq "1"} {
+    set order {}
+    set grouped [dict create]
+    foreach element $members {
+      set key [clock_group $element]
+      if {![dict exists $grouped $key]} {
+        lappend order $key
+      }
+      dict lappend grouped $key $element
+    }
+    set members [concat {*}[lmap key $order {dict get $grouped $key}]]
+    }
 
     # Connect each element's scan input to the previous output. SDFH has only
     # QN, so every flop inverts.

@@ -139,7 +139,7 @@ def classify(endpoint, path, clocks, chains):
     instance, _, pin = endpoint.rpartition("/")
     end_clock = clocks.get(instance)
     if not instance:
-        return f"output port {re.sub(r'[[].*', '', endpoint)}", "func", "-", "-"
+        return f"output port {endpoint.split('[')[0]}", "func", "-", "-"
     start = path["start"] if path else "-"
     start_instance = start.rpartition("/")[0] or start
     start_clock = clocks.get(start_instance) or clocks.get(start)
