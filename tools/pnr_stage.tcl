@@ -15,6 +15,7 @@ set stage_checks {
   cts {clocked timed power_grid placement}
   route {clocked timed power_grid placement routed}
   eco {clocked timed power_grid placement routed}
+  eco_fast {clocked timed power_grid placement routed}
   finish {clocked timed power_grid placement routed}
 }
 
