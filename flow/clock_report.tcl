@@ -41,7 +41,9 @@ proc tap_of {pin} {
 
 # A tile's clock pin stands for its registers, at the middle of the tree
 # inside it
-proc tap_arrivals {} {
+# The slow corner's late arrivals by default; with side min, the fast
+# corner's early arrivals, which are the least over the corners
+proc tap_arrivals {{side max}} {
   set arrivals [dict create]
   foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -53,11 +55,11 @@ proc tap_arrivals {} {
     if {$tap eq ""} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_${side}_rise]
     if {[$master isBlock] && [string match tile_* $tap]} {
-      set slew [get_property $pin slew_max_rise]
-      set arrival [expr {$arrival + ([block_tree_delay [$master getName] min $slew]
-        + [block_tree_delay [$master getName] max $slew]) / 2}]
+      set slew [get_property $pin slew_${side}_rise]
+      set arrival [expr {$arrival + ([block_tree_delay [$master getName] min $slew $side]
+        + [block_tree_delay [$master getName] max $slew $side]) / 2}]
     }
     dict lappend arrivals $tap $arrival
   }
@@ -66,9 +68,9 @@ proc tap_arrivals {} {
 
 # Mean arrival of each group of sinks that a delay buffer can move: a
 # register, macro or tile tap, or a clock gate on a gate tap
-proc tap_means {} {
+proc tap_means {{side max}} {
   set means [dict create]
-  dict for {tap times} [tap_arrivals] {
+  dict for {tap times} [tap_arrivals $side] {
     if {[regexp {_(registers|gates|macros)_|^tile_} $tap]} {
       dict set means $tap [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
@@ -77,9 +79,11 @@ proc tap_means {} {
 }
 
 # Clock tree delay inside a hardened block, from its timing view: the
-# earliest or latest register (min or max) at the given slew on its clock pin
-proc block_tree_delay {master side slew} {
-  foreach lib $::env(LIBS) {
+# earliest or latest register (min or max) at the given slew on its clock pin,
+# from the slow view, or the fast one for the fast corner's arrivals (min)
+proc block_tree_delay {master side slew {corner max}} {
+  set libs [expr {$corner eq "min" ? $::env(FAST_LIBS) : $::env(LIBS)}]
+  foreach lib $libs {
     if {[string match ${master}_*.lib [file tail $lib]]} {
       set channel [open $lib]
       set text [read $channel]
@@ -108,8 +112,9 @@ proc quoted_after {text at} {
   string range $text [expr {$first + 1}] [expr {[string first \" $text [expr {$first + 1}]] - 1}]
 }
 
-proc report_clock_taps {file} {
-  set arrivals [tap_arrivals]
+# With side min, the fast corner's early arrivals
+proc report_clock_taps {file {side max}} {
+  set arrivals [tap_arrivals $side]
   set channel [open $file w]
   puts $channel [format "%-72s %6s %8s %8s %8s" group sinks earliest mean latest]
   set all {}
@@ -126,17 +131,18 @@ proc report_clock_taps {file} {
   # A tile's registers: its pin's arrival and the tree inside, from its view
   foreach tile [get_cells -filter "ref_name == histogram_tile"] {
     set pin [get_pins [get_full_name $tile]/clk]
-    set arrival [get_property $pin arrival_max_rise]
-    set slew [get_property $pin slew_max_rise]
-    set earliest [expr {$arrival + [block_tree_delay histogram_tile min $slew]}]
-    set latest [expr {$arrival + [block_tree_delay histogram_tile max $slew]}]
+    set arrival [get_property $pin arrival_${side}_rise]
+    set slew [get_property $pin slew_${side}_rise]
+    set earliest [expr {$arrival + [block_tree_delay histogram_tile min $slew $side]}]
+    set latest [expr {$arrival + [block_tree_delay histogram_tile max $slew $side]}]
     lappend all $earliest $latest
     set name [format "%s registers (pin %.1f ps, slew %.1f ps)" [get_full_name $tile] $arrival $slew]
     puts $channel [format "%-72s %6s %8.1f %8s %8.1f" $name - $earliest - $latest]
   }
   set earliest [tcl::mathfunc::min {*}$all]
   set latest [tcl::mathfunc::max {*}$all]
-  puts $channel [format "\nevery register and macro clock pin, tiles' registers included:\ninsertion %.1f ps, skew %.1f ps (late arrivals; the tiles' earliest registers with the early derate)" \
-    $latest [expr {$latest - $earliest}]]
+  puts $channel [format "\nevery register and macro clock pin, tiles' registers included:\ninsertion %.1f ps, skew %.1f ps (%s)" \
+    $latest [expr {$latest - $earliest}] [expr {$side eq "min" ? "early arrivals at the fast corner" :
+    "late arrivals; the tiles' earliest registers with the early derate"}]]
   close $channel
 }

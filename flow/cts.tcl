@@ -40,6 +40,14 @@ stage_parasitics
 
 set reports $build/reports
 file mkdir $reports
+
+# The groups then come within the balancing step of their aims; threshold
+# flavours trim them further where the level asks (CLOCK_TRIM)
+if {"cts" in $env(CLOCK_TRIM)} {
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  trim_clock_groups $env(CLOCK_TRIM_LEAD) $reports/cts_clock_trim.txt $env(CLOCK_TRIM_SIDE)
+  stage_parasitics
+}
 if {[info procs report_clock_taps] ne ""} {
   report_clock_taps $reports/cts_clock_taps.txt
 }

@@ -73,6 +73,7 @@ late_settings = FAST_LIBS='$($(1)_FAST_LIBS)' CLOCK_BUFFERS='$($(1)_CLOCK_BUFFER
   CLOCK_NODE_BUFFER='$($(1)_CLOCK_NODE_BUFFER)' CLOCK_TAP_BUFFER='$($(1)_CLOCK_TAP_BUFFER)' \
   CLOCK_PAD_BUFFER='$($(1)_CLOCK_PAD_BUFFER)' CLOCK_MACRO_LEAD='$($(1)_CLOCK_MACRO_LEAD)' $(if $($(1)_CLOCK_SPREAD),CLOCK_SPREAD='$($(1)_CLOCK_SPREAD)') \
   HOLD_MARGIN='$($(1)_HOLD_MARGIN)' CTS_WIRES='$($(1)_CTS_WIRES)' HOLD_MISSED_ONLY='$($(1)_HOLD_MISSED_ONLY)' \
+  CLOCK_TRIM='$($(1)_CLOCK_TRIM)' CLOCK_TRIM_SIDE='$($(1)_CLOCK_TRIM_SIDE)' CLOCK_TRIM_LEAD='$($(1)_CLOCK_TRIM_LEAD)' \
   ROUTE_ADJUSTMENTS='$($(1)_ROUTE_ADJUSTMENTS)' FILL_CELLS='$(FILL_CELLS)'
 
 # One layout stage: $(1) level, $(2) stage, $(3) script, $(4) input, $(5) output,
@@ -130,11 +131,16 @@ $(call layout_stage,$(1),place_global,flow/place_global.tcl,$(BUILD)/$(1)/4_scan
 $(call layout_stage,$(1),scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/5_global.odb,$(BUILD)/$(1)/6_stitch.odb)
 $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/6_stitch.odb ;
 $(call layout_stage,$(1),place_detail,flow/place_detail.tcl,$(BUILD)/$(1)/6_stitch.odb,$(BUILD)/$(1)/7_place.odb)
-$(call layout_stage,$(1),cts,flow/cts.tcl,$(BUILD)/$(1)/7_place.odb,$(BUILD)/$(1)/8_cts.odb,$$($(1)_CLOCK_TRUNK) flow/clock_report.tcl,$$(call late_settings,$(1)))
+$(call layout_stage,$(1),cts,flow/cts.tcl,$(BUILD)/$(1)/7_place.odb,$(BUILD)/$(1)/8_cts.odb,$$($(1)_CLOCK_TRUNK) flow/clock_report.tcl flow/clock_trim.tcl,$$(call late_settings,$(1)))
 $(call layout_stage,$(1),route,flow/route.tcl,$(BUILD)/$(1)/8_cts.odb,$(BUILD)/$(1)/9_route.odb,,$$(call late_settings,$(1)))
-$(if $($(1)_ECO_HOLD_MARGIN),$(call layout_stage,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/9_route.odb,$(BUILD)/$(1)/10_eco.odb,,$$(call late_settings,$(1)) \
+$(if $($(1)_ECO_HOLD_MARGIN),$(call layout_stage,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/9_route.odb,$(BUILD)/$(1)/10_eco.odb,flow/clock_report.tcl flow/clock_trim.tcl,$$(call late_settings,$(1)) \
+  ECO_PASS=full ECO_OUTPUT='$(BUILD)/$(1)/10_eco.odb' ECO_SETUP_KEEP='$($(1)_ECO_SETUP_KEEP)' \
   ECO_SETUP_MARGIN='$($(1)_ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$($(1)_ECO_HOLD_MARGIN)'))
-$(call layout_stage,$(1),finish,flow/finish.tcl,$(if $($(1)_ECO_HOLD_MARGIN),$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/9_route.odb),$(BUILD)/$(1)/final.odb,flow/clock_report.tcl,$$(call late_settings,$(1)))
+$(if $($(1)_ECO_FAST_HOLD),$(call layout_stage,$(1),eco_fast,flow/eco.tcl,$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/11_eco_fast.odb,,$$(call late_settings,$(1)) \
+  ECO_PASS=fast_hold FAST_ONLY=1 ECO_OUTPUT='$(BUILD)/$(1)/11_eco_fast.odb' ECO_SETUP_KEEP='$($(1)_ECO_SETUP_KEEP)' \
+  ECO_SETUP_MARGIN='$($(1)_ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$($(1)_ECO_HOLD_MARGIN)'))
+$(1)_FINISH_INPUT := $(if $($(1)_ECO_FAST_HOLD),$(BUILD)/$(1)/11_eco_fast.odb,$(if $($(1)_ECO_HOLD_MARGIN),$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/9_route.odb))
+$(call layout_stage,$(1),finish,flow/finish.tcl,$$($(1)_FINISH_INPUT),$(BUILD)/$(1)/final.odb,flow/clock_report.tcl,$$(call late_settings,$(1)))
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
 
 # GDS streamed from the final DEF with the platform's layer map and cell

@@ -70,9 +70,14 @@ rasterizer_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_NODE_BUFFER := BUFx16f_ASAP7_75t_SL
 rasterizer_CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
 rasterizer_CLOCK_PAD_BUFFER := BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-rasterizer_CLOCK_MACRO_LEAD := 40
+rasterizer_CLOCK_MACRO_LEAD := 60
 # The tree is balanced, and the stage repaired, on global routes
 rasterizer_CTS_WIRES := global_route
+# Threshold flavour trim of the clock groups in these stages (flow/clock_trim.tcl),
+# on the fast corner's early arrivals, the SRAM groups that lead before the rest
+rasterizer_CLOCK_TRIM := cts eco
+rasterizer_CLOCK_TRIM_SIDE := max
+rasterizer_CLOCK_TRIM_LEAD := 60
 # Taps of one column stand 6 um apart, and their delay buffers 1.5 um
 rasterizer_CLOCK_SPREAD := 6
 rasterizer_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -100,6 +105,11 @@ rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # more buffers and 30 ps of setup.
 rasterizer_ECO_SETUP_MARGIN := 0
 rasterizer_ECO_HOLD_MARGIN := 3
+# and then again with the fast corner alone, as sign-off times hold: the port
+# budgets' reference register differs with both corners loaded (runs/top-22.rst)
+rasterizer_ECO_FAST_HOLD := 1
+# That pass leaves alone the cells on paths with less setup slack than this (ps)
+rasterizer_ECO_SETUP_KEEP := 40
 
 rasterizer_ROUTE_ADJUSTMENTS :=
 

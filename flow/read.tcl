@@ -17,8 +17,13 @@ if {[string match *.odb $env(STAGE_INPUT)]} {
 }
 
 # Slow corner libraries, the macros' views last. From the clock tree on, the
-# stages time the fast corner too, for hold.
-if {[info exists env(FAST_LIBS)]} {
+# stages time the fast corner too, for hold; a stage that sets FAST_ONLY times
+# the fast corner alone.
+if {[info exists env(FAST_ONLY)] && $env(FAST_ONLY) eq "1"} {
+  foreach lib $env(FAST_LIBS) {
+    read_liberty $lib
+  }
+} elseif {[info exists env(FAST_LIBS)]} {
   define_corners slow fast
   foreach lib $env(LIBS) {
     read_liberty -corner slow $lib
@@ -45,11 +50,6 @@ if {$::clock_tree_built} {
 }
 source $platform/setRC.tcl
 set_dont_use $env(DONT_USE)
-# Hold repair may take the delay cells where a level frees them, in place of
-# chains of small buffers
-if {[info exists env(HOLD_CELLS)]} {
-  unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
-}
 if {[string match *.odb $env(STAGE_INPUT)]} {
   set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
 }
@@ -79,10 +79,19 @@ if {$env(STAGE_HOOK) ne ""} {
 
 # Hold repair to a margin. Where a level sets HOLD_MISSED_ONLY, only the
 # ends that miss the margin get cells, with the tool set's own options for it.
+# Hold repair may take the delay cells where a level frees them, in place of
+# chains of small buffers, and only hold repair: other repairs took them as
+# weak buffers, 62 ps of a port path's setup in one case (runs/top-22.rst).
 proc repair_hold {margin} {
   set options {}
   if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) eq "1"} {
     set options $::tool_hold_repair_options
   }
+  if {[info exists ::env(HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  }
   repair_timing -hold -hold_margin $margin {*}$options
+  if {[info exists ::env(HOLD_CELLS)]} {
+    set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  }
 }
