@@ -26,6 +26,7 @@ help:
 	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
 	@echo "make handoff    the hand-off views in build/handoff"
 	@echo "make checks xcheck scan-shift flat-timing ir-instances equiv   the own checks"
+	@echo "make hold-cells the top's hold cells by the endpoint that each serves"
 
 # CI runs in two lanes at fixed thread counts. The top's sign-off groups, whose
 # mutant runs take most of the time, run beside all the rest, which takes one
@@ -66,7 +67,8 @@ ci-early: place views
 	done
 
 # Whole sign-off of each level on its final layout, tile first, the top's power
-# and IR drop during the self-test, then the own checks
+# and IR drop during the self-test, then the own checks and the top's hold cell
+# classification with its self-test
 signoff: layout views
 	status=0; \
 	for level in $(LEVELS_TOP_LAST); do \
@@ -76,4 +78,5 @@ signoff: layout views
 	signoff run signoff/rasterizer_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/rasterizer_self_test || status=1; \
 	$(MAKE) checks xcheck scan-shift flat-timing ir-instances || status=1; \
+	$(MAKE) hold-cells hold-cells-selftest || status=1; \
 	exit $$status

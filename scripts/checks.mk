@@ -225,3 +225,27 @@ hold-cells:
 	  || { tail -20 $(HOLD_DIR)/hold_cells.log; exit 1; }
 	@python3 scripts/hold_cells.py $(HOLD_DIR)/hold --chains $(BUILD)/rasterizer/scan_chains.txt \
 	  | tee $(HOLD_DIR)/hold_cells.txt
+
+# Self-test on the last classification: a path report cut between paths and
+# inside one, a path without
+# its slack, a malformed and an empty cell list, a cell with no endpoint, a
+# missing clock list, and a database that is not there
+HOLD_SELFTEST := $(BUILD)/hold_cells/selftest
+hold_cells_expect = python3 tests/cases/hold_cell_faults.py $(1) $(HOLD_DIR)/hold $(HOLD_SELFTEST)/$(1)/hold && \
+  scripts/expect_failure hold_cells_$(1) $(HOLD_SELFTEST)/$(1).log $(2) -- \
+  python3 scripts/hold_cells.py $(HOLD_SELFTEST)/$(1)/hold --chains $(BUILD)/rasterizer/scan_chains.txt
+
+.PHONY: hold-cells-selftest
+hold-cells-selftest:
+	@rm -rf $(HOLD_SELFTEST) && mkdir -p $(HOLD_SELFTEST)
+	@status=0; \
+	$(call hold_cells_expect,paths_cut,'FAIL input' 'no hold path to') || status=1; \
+	$(call hold_cells_expect,path_cut,'FAIL input' 'has no endpoint or slack') || status=1; \
+	$(call hold_cells_expect,no_slack,'FAIL input' 'has no endpoint or slack') || status=1; \
+	$(call hold_cells_expect,cells_malformed,'FAIL input' "cannot read 'hold_bad") || status=1; \
+	$(call hold_cells_expect,no_endpoint,'FAIL input' 'reaches no endpoint') || status=1; \
+	$(call hold_cells_expect,cells_empty,'FAIL input' 'hold.cells is empty') || status=1; \
+	$(call hold_cells_expect,clocks_missing,'FAIL input' 'hold.clocks is missing') || status=1; \
+	scripts/expect_failure hold_cells_no_database $(HOLD_SELFTEST)/no_database.log 'FAIL input' 'missing.odb is missing' -- \
+	  $(MAKE) --no-print-directory hold-cells HOLD_STAGE=missing HOLD_DIR=$(HOLD_SELFTEST)/no_database || status=1; \
+	exit $$status
