@@ -101,10 +101,11 @@ rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 
 # ECO on the routed database: hold at the SRAM inputs comes out a few ps short
 # of the margin once the wires are extracted, so it is repaired again there.
-# A margin of 3 ps left sign-off's hold at +8 ps (run top-19); 5 ps took 1,200
-# more buffers and 30 ps of setup.
+# A margin of 3 ps left sign-off's hold at +8 ps when repair padded every end
+# (run top-19), and at +0.2 ps once only the ends under the margin got cells
+# (run top-28): sign-off's extraction reads such a path up to 3 ps shorter.
 rasterizer_ECO_SETUP_MARGIN := 0
-rasterizer_ECO_HOLD_MARGIN := 3
+rasterizer_ECO_HOLD_MARGIN := 5
 # and then again with the fast corner alone, as sign-off times hold: the port
 # budgets' reference register differs with both corners loaded (runs/top-22.rst)
 rasterizer_ECO_FAST_HOLD := 1
