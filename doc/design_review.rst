@@ -126,9 +126,10 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - Macro inputs need about 50 ps of hold.
      - low
      - The pin channels leave room for delay cells, and the input registers sit there. The SRAMs are
-       clocked 40 ps ahead, as far as the 100 ps skew target allows.
-     - ``signoff`` slack, hold at the fast corner at the top; ``scripts/sram_paths.py`` and
-       ``make flat-timing`` (``runs/top-13.rst``)
+       clocked 60 ps ahead of the registers, which a trim after routing holds together, so that the
+       lead stays within the 100 ps skew target.
+     - ``signoff`` slack, hold at the fast corner at the top; ``make hold-cells``,
+       ``scripts/sram_paths.py`` and ``make flat-timing`` (``runs/top-13.rst``, ``runs/top-22.rst``)
    * - S1
      - Static IR averages SRAM activity over the run, so no macro is ever analysed at 4 mW, although
        the reader stays on one macro for 1,024 cycles and the self-test runs all 16.

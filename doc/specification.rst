@@ -334,10 +334,15 @@ the pin channels, the spine registers and each tile's clock pin. Near and far si
 mix of wire and buffers, and the skew holds at both SS and FF. Trunk and branches use LVT or SLVT
 buffers on M6 and M7 with double width and spacing. The insertion budget is 300 ps from the corner pin
 to the farthest tile clock pin and 260 ps inside the tile, 560 ps in all against the 595 ps target, and
-the skew target is 100 ps over every register and macro clock pin. The SRAMs are clocked 40 ps ahead of
-the registers' mean arrival for their 50 ps of input hold. The latest registers come about 55 ps after
-that mean, so the skew target allows no more (``runs/top-13.rst``), and hold cells give the rest. A tile's clock pin is at the
-southwest corner of its south edge.
+the skew target is 100 ps over every register and macro clock pin. The tree is balanced on global
+routes with delay buffers of two sizes, and after routing each group of registers, each tile and each
+SRAM group is trimmed to a common aim by threshold flavour swaps of its tap buffer or clock gate and
+the delay buffers in front of it, which change no wire. The SRAMs are clocked 60 ps ahead of that aim
+for their 50 ps of input hold; with the registers trimmed together, that lead stays within the skew
+target (``runs/top-22.rst``). Hold repair adds cells only where an end misses its margin, and a last
+pass repairs hold with the fast corner alone loaded, as sign-off times the port budgets. Scan chains
+take their flops clock group by clock group. A tile's clock pin is at the southwest corner of its
+south edge.
 
 Power
 -----
