@@ -103,9 +103,11 @@ rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # of the margin once the wires are extracted, so it is repaired again there.
 # A margin of 3 ps left sign-off's hold at +8 ps when repair padded every end
 # (run top-19), and at +0.2 ps once only the ends under the margin got cells
-# (run top-28): sign-off's extraction reads such a path up to 3 ps shorter.
+# (run top-28). Over all 18,194 hold endpoints of run top-30, sign-off's slack
+# at FF was the flow's less 0.4 ps at the median, 2.1 ps at the 5th percentile
+# and 7.6 ps at most, the clock paths into the SRAM band reading longer there.
 rasterizer_ECO_SETUP_MARGIN := 0
-rasterizer_ECO_HOLD_MARGIN := 5
+rasterizer_ECO_HOLD_MARGIN := 8
 # and then again with the fast corner alone, as sign-off times hold: the port
 # budgets' reference register differs with both corners loaded (runs/top-22.rst)
 rasterizer_ECO_FAST_HOLD := 1
