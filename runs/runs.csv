@@ -34,3 +34,13 @@ signoff-4-tile,2026-12-26,0529c85,histogram_tile,sign-off,161.6,0.0,12.1,0,0,178
 signoff-4-top,2026-12-26,0529c85,rasterizer,sign-off,2.2,0.0,7.2,0,0,40726,5826.2,make signoff on a clean clone: SIGNOFF PASS recorded; IR 0.80%; self-test IR 0.92%; power 93.9 mW; mutants 100% and 100%; flat skew 88.0 ps; 115 minutes; see runs/signoff-4.rst
 release-tile,2026-12-26,0529c85,histogram_tile,release,161.6,0.0,12.1,0,0,17872,3065.3,signoff run --release: SIGNOFF PASS with lock and record; see runs/signoff-4.rst
 release-top,2026-12-26,0529c85,rasterizer,release,2.2,0.0,7.2,0,0,40726,5826.2,signoff run --release: SIGNOFF PASS with lock and record (30 passed); see runs/signoff-4.rst
+top-22,2026-12-26,dce9b94,rasterizer,GDS,42.2,0.0,8.9,0,0,43526,6113.7,tree balanced on global routes with a fine delay buffer: 9115 hold cells; sign-off slack +51.7 and +8.8 ps; see runs/top-22.rst
+top-23,2026-12-26,ebbd385,rasterizer,GDS,33.8,0.0,3.1,0,0,37707,5637.1,hold repair only where an end misses the margin: 3297 hold cells; sign-off slack +52.6 and +0.8 ps; flat skew 79.1 ps at SS
+top-24,2026-12-26,10ebf75,rasterizer,GDS,53.2,0.0,3.2,0,0,37175,5626.3,scan chains by clock group: 2352 hold cells; sign-off hold fails by 11.0 ps from scan_in[1] (port reference with one corner)
+top-25,2026-12-26,10ebf75-dirty,rasterizer,GDS,79.8,0.0,-0.9,0,0,37136,5623.7,clock trim by threshold flavours after routing (slow corner): flow skew 73.5 -> 54.6 ps; 2313 hold cells
+top-26,2026-12-26,10ebf75-dirty,rasterizer,GDS,53.5,0.0,2.2,0,0,37078,5620.2,clock trim on the fast corner with a 25 ps lead: flow skew 92.5 ps; 2255 hold cells; taken back
+top-27,2026-12-26,10ebf75-dirty,rasterizer,GDS,5.2,0.0,3.2,0,0,34945,5459.9,SRAM lead 60 ps with the trim and a fast-corner hold pass: 119 hold cells; the pass took a port buffer down to a delay cell (setup +5.2 ps)
+top-28,2026-12-26,10ebf75-dirty,rasterizer,GDS,37.4,0.0,3.2,0,0,34869,5493.7,delay cells for hold repair only and setup-critical cells kept in the fast pass: 191 hold cells; sign-off slack +39.9 and +0.2 ps; flat skew 83.1 ps
+top-29,2026-12-26,b48a0a8,rasterizer,GDS,52.3,0.0,3.2,0,0,34716,5503.8,trim at the tree stage too: 174 hold cells; sign-off hold fails by 0.7 ps at a scan hop
+top-30,2026-12-26,c903e0e,rasterizer,GDS,52.3,0.0,5.2,0,0,34756,5506.2,ECO hold margin 5 ps: 214 hold cells; sign-off run stopped with hold 0.0 ps in mbist; flow against sign-off hold over all endpoints measured
+top-31,2026-12-26,2f86b63,rasterizer,GDS,52.3,0.0,7.9,0,0,34924,5515.9,ECO hold margin 8 ps: 382 hold cells; release 1.1 candidate; see runs/signoff-5.rst

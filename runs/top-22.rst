@@ -1,4 +1,4 @@
-top-22 to top-29: hold cells by cause, clock balance and the histogram ready path
+top-22 to top-31: hold cells by cause, clock balance and the histogram ready path
 ================================================================================
 
 Release 1.0 (commit 0529c85, ``runs/signoff-4.rst``) carried 8,736 hold cells among the top's 40,726
@@ -90,9 +90,20 @@ final report unless named as sign-off's.
   setup had taken HB1xp67 as a weak buffer elsewhere (62 ps on that path in one case).
 - top-28: delay cells are free for hold repair alone, and the fast corner's pass leaves alone the
   cells on paths with less than 40 ps of setup at SS, which the first pass lists. Hold cells 191,
-  setup +37.4 ps, hold +3.2 ps.
+  flow setup +37.4 ps. Sign-off: setup +39.9 ps, hold +0.2 ps.
 - top-29: the trim runs at the clock tree stage too, so that the tree stage's hold repair sees the
-  clocks that the final layout has.
+  clocks that the final layout has: flow setup +52.3 ps, 174 hold cells. Sign-off's hold missed by
+  0.7 ps at a scan hop (``write_macro[0]`` to ``write_macro[2]``) that the flow read at +3.2 ps.
+- top-30: ECO hold margin 5 ps. Sign-off's run was stopped once top-31 was laid out; its mbist mode
+  had read hold at 0.0 ps at FF, a scan hop into the SRAM band whose capture clock sign-off read
+  6.7 ps later than the flow did. Over all 18,194 hold endpoints of that run, sign-off's slack was
+  the flow's less 0.4 ps at the median, 2.1 ps at the 5th percentile and 7.6 ps at most.
+- top-31: ECO hold margin 8 ps, which covers that spread: 382 hold cells.
+
+Hold repair had padded every end until release 1.0, so the 3 ps margin of the ECO stage had never
+been what kept sign-off's hold positive. Once only the ends under the margin get cells, the margin
+has to cover the difference between the flow's extraction and sign-off's, which the comparison above
+measures.
 
 The port budgets' reference
 ---------------------------
@@ -132,7 +143,7 @@ Figures
      - 6,113.7
      - +42.2, +8.9
      - 76.4
-     - see below
+     - +51.7, +8.8
      - not run
    * - top-23
      - 3,297
@@ -154,7 +165,7 @@ Figures
      - 2,313
      - 37,136
      - 5,623.7
-     - +79.8, -0.9
+     - +79.8, -0.9 (a port path, see below)
      - 54.6
      - not run
      - not run
@@ -177,11 +188,35 @@ Figures
    * - top-28
      - 191
      - 34,869
-     - see below
+     - 5,493.7
      - +37.4, +3.2
      - 75.1
-     - see below
-     - see below
+     - +39.9, +0.2
+     - 83.1, 70.8; 508.1
+   * - top-29
+     - 174
+     - 34,716
+     - 5,503.8
+     - +52.3, +3.2
+     - 76.6
+     - +54.5, -0.7 (fails)
+     - not run
+   * - top-30
+     - 214
+     - 34,756
+     - 5,506.2
+     - +52.3, +5.2
+     - 76.6
+     - stopped (hold 0.0 in mbist)
+     - not run
+   * - top-31
+     - 382
+     - 34,924
+     - 5,515.9
+     - +52.3, +7.9
+     - 76.6
+     - see ``runs/signoff-5.rst``
+     - see ``runs/signoff-5.rst``
 
 The flow's skew is its own estimate at SS from the placed tree (late arrivals, the tiles' earliest
 registers with the early derate); flat skew is ``make flat-timing`` on sign-off's parasitics.
