@@ -13,16 +13,16 @@ histogram_tile,synth_cells,16647
 histogram_tile,timed_endpoints,19956
 histogram_tile,wire_length_um,59914.9
 rasterizer,bench_batch_cycles,8192
-rasterizer,cell_area_um2,5826.15
+rasterizer,cell_area_um2,5515.91
 rasterizer,core_area_um2,156007
 rasterizer,die_area_um2,159487
 rasterizer,excepted_endpoints,2958
 rasterizer,exceptions,16
-rasterizer,hold_slack_ns,0.00717
+rasterizer,hold_slack_ns,0.003501
 rasterizer,max_delays_ns,0.9
 rasterizer,period_ns,0.941176
-rasterizer,power_mw,93.9152
-rasterizer,setup_slack_ns,0.002215
+rasterizer,power_mw,94.1384
+rasterizer,setup_slack_ns,0.054514
 rasterizer,synth_cells,20313
 rasterizer,timed_endpoints,54677
-rasterizer,wire_length_um,618075
+rasterizer,wire_length_um,613725
