@@ -5,8 +5,8 @@ The rasterizer is delivered as a hard block for the acquisition ASIC, which plac
 per input channel. The block is 472.176 um wide and 337.770 um tall and holds eight histogram tiles
 and 16 SRAM macros. This page gives what chip integration needs to place, supply, clock and test it.
 
-Figures come from the sign-off of both levels in ``runs/signoff-4.rst`` (release 1.0, ``make signoff``
-on a clean clone of commit 0529c85) and from the project's own checks made in the same run on the
+Figures come from the sign-off of both levels in ``runs/signoff-5.rst`` (release 1.1, ``make signoff``
+on a clean clone of commit 2f86b63) and from the project's own checks made in the same run on the
 same layouts. The SRAM has a typical view only, which serves every corner, so a figure
 that rests on it is marked as an estimate.
 
@@ -121,7 +121,7 @@ rasterizers are the same block, so the chip's tree lines them up by delivering `
 their pins at the same time. Another sink of the core clock, such as the display memory controller,
 is balanced against the pin arrival plus the block's insertion below.
 
-.. list-table:: Insertion from the clk pin (signoff-4)
+.. list-table:: Insertion from the clk pin (signoff-5)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -130,23 +130,23 @@ is balanced against the pin arrival plus the block's insertion below.
      - TT
      - FF
    * - Mean arrival at the top's registers, which the port budgets count from
-     - 451 ps
-     - 356 ps
-     - 304 ps
+     - 456 ps
+     - 360 ps
+     - 308 ps
    * - Latest clock pin, tiles and SRAMs included (target 595 ps)
-     - 522.0 ps
+     - 508.7 ps
      -
-     - 356.9 ps
+     - 351.1 ps
    * - Skew over all 44,910 clock pins (target 100 ps)
-     - 88.0 ps (estimate)
+     - 80.5 ps (estimate)
      -
-     - 70.5 ps (estimate)
+     - 70.7 ps (estimate)
 
 The mean arrivals are those of sign-off's timing check in the functional mode. The latest pin and the
 skew come from the flat timing over both levels, which times func at SS and FF alone. The earliest
 clock pin at both corners is an SRAM's, so the skew is an estimate.
 
-``acq_clk`` and ``jtag_tck`` have trees of their own, with a mean arrival of 145 ps and 121 ps at SS.
+``acq_clk`` and ``jtag_tck`` have trees of their own, with a mean arrival of 151 ps and 154 ps at SS.
 They are asynchronous to ``clk`` and to each other. Each reset must be held low for at least
 10.24 ns with ``clk`` and ``acq_clk`` running, as :doc:`specification` derives. ``jtag_trst_n``
 clears the test access port without a clock and must be asserted at power-up.
@@ -182,7 +182,7 @@ The specification allows 3% static drop per rail at 1.25 times the power-virus p
 2.4% at the workload's power. The block splits it between its levels as below. The chip's drop from
 its supply to the bumps is not part of these figures and comes on top.
 
-.. list-table:: Static IR drop at the workload's power, SS (signoff-4)
+.. list-table:: Static IR drop at the workload's power, SS (signoff-5)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -200,10 +200,10 @@ its supply to the bumps is not part of these figures and comes on top.
      - 0.75% to 1.08%, worst ``u_tile_7`` on VSS (estimate)
    * - Top during the memory self-test, all 16 SRAMs accessed
      - 2.0%
-     - 0.92% VDD, 0.82% VSS (estimate)
+     - 0.95% VDD, 0.87% VSS (estimate)
 
-The workload draws 93.9 mW at the top, tiles included, and 7.75 mW in each tile, and the self-test
-window 145.5 mW. The top's figures are estimates, since most of the power is in the SRAMs. The
+The workload draws 94.1 mW at the top, tiles included, and 7.75 mW in each tile, and the self-test
+window 146.0 mW. The top's figures are estimates, since most of the power is in the SRAMs. The
 drop per tile instance is ``make ir-instances``, and the self-test analysis is
 ``signoff/rasterizer_self_test.toml``.
 
@@ -213,7 +213,7 @@ Test
 Scan has 16 chains. Chains 0 to 14 shift on ``clk`` through the tiles' chains and the top's flops, and
 chain 15 on ``acq_clk``. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, which also
 opens every clock gate and takes the resets straight from their pins. The lengths below are those of
-the signoff-4 layout, and ``make place`` lists every chain's flops in ``build/rasterizer/scan_chains.txt``.
+the signoff-5 layout, and ``make place`` lists every chain's flops in ``build/rasterizer/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
