@@ -44,3 +44,7 @@ top-28,2026-12-26,10ebf75-dirty,rasterizer,GDS,37.4,0.0,3.2,0,0,34869,5493.7,del
 top-29,2026-12-26,b48a0a8,rasterizer,GDS,52.3,0.0,3.2,0,0,34716,5503.8,trim at the tree stage too: 174 hold cells; sign-off hold fails by 0.7 ps at a scan hop
 top-30,2026-12-26,c903e0e,rasterizer,GDS,52.3,0.0,5.2,0,0,34756,5506.2,ECO hold margin 5 ps: 214 hold cells; sign-off run stopped with hold 0.0 ps in mbist; flow against sign-off hold over all endpoints measured
 top-31,2026-12-26,2f86b63,rasterizer,GDS,52.3,0.0,7.9,0,0,34924,5515.9,ECO hold margin 8 ps: 382 hold cells; release 1.1 candidate; see runs/signoff-5.rst
+signoff-5-tile,2026-12-26,2f86b63,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,make signoff on a clean clone: SIGNOFF PASS with lock; layout equal to tile-5; see runs/signoff-5.rst
+signoff-5-top,2026-12-26,2f86b63,rasterizer,sign-off,54.5,0.0,3.5,0,0,34924,5515.9,make signoff on a clean clone: SIGNOFF PASS recorded; 382 hold cells; IR 0.80%; self-test IR 0.95%; power 94.1 mW; flat skew 80.5 ps; see runs/signoff-5.rst
+release-1.1-tile,2026-12-26,2f86b63,histogram_tile,release,161.6,0.0,12.1,0,0,17872,3065.3,signoff run --release: SIGNOFF PASS with lock and record (28 passed)
+release-1.1-top,2026-12-26,2f86b63,rasterizer,release,54.5,0.0,3.5,0,0,34924,5515.9,signoff run --release: SIGNOFF PASS with lock and record (30 passed)
