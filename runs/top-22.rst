@@ -1,5 +1,5 @@
 top-22 to top-31: hold cells by cause, clock balance and the histogram ready path
-================================================================================
+=================================================================================
 
 Release 1.0 (commit 0529c85, ``runs/signoff-4.rst``) carried 8,736 hold cells among the top's 40,726
 placed cells, and its least setup margin at sign-off was +2.2 ps, on the path from ``hist_tready`` to
