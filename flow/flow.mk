@@ -208,3 +208,6 @@ try:
 	  STAGE_INPUT='$(TRY_INPUT)' STAGE_HOOK='$(PNR_STAGE_HOOK)' $(PNR) $(TRY_SCRIPT) > $(TRY_LOG) 2>&1 \
 	  || { tail -20 $(TRY_LOG); exit 1; }
 TRY_LOG ?= $(BUILD)/try/$(notdir $(basename $(TRY_SCRIPT))).log
+
+# ECO 1 on release 1.1, on the rules above
+include flow/eco1.mk
