@@ -12,6 +12,7 @@ SIGNOFF_FLAGS ?=
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/eco1_checks.mk
 -include tools/eqcheck.mk
 
 LEVELS_TOP_LAST := histogram_tile rasterizer
@@ -25,7 +26,8 @@ help:
 	@echo "make ci         what continuous integration runs (about 17 minutes on 12 cores)"
 	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
 	@echo "make handoff    the hand-off views in build/handoff"
-	@echo "make checks xcheck scan-shift flat-timing ir-instances equiv   the own checks"
+	@echo "make checks checks-vt xcheck scan-shift flat-timing ir-instances equiv   the own checks"
+	@echo "make eco1-checks the own checks on the layout of ECO 1 and its sign-off run (ECO1_OUT)"
 	@echo "make hold-cells the top's hold cells by the endpoint that each serves"
 
 # CI runs in two lanes at fixed thread counts. The top's sign-off groups, whose
@@ -56,8 +58,9 @@ ci-function-rasterizer:
 
 ci-layout: ci-function-histogram_tile place equiv ci-early checks checks-selftest equiv-selftest
 
-# The own checks read the placed levels
+# The own checks read the placed levels, and the threshold check the routed ones
 checks checks-selftest: | place
+checks-vt: | layout
 
 # Constraints and taps of every level on its placed layout
 ci-early: place views
@@ -77,6 +80,6 @@ signoff: layout views
 	done; \
 	signoff run signoff/rasterizer_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/rasterizer_self_test || status=1; \
-	$(MAKE) checks xcheck scan-shift flat-timing ir-instances || status=1; \
+	$(MAKE) checks checks-vt xcheck scan-shift flat-timing ir-instances || status=1; \
 	$(MAKE) hold-cells hold-cells-selftest || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level, from its DEF, its chain listing and the flow's settings
+# Floorplan and scan targets of a placed or routed level, from its DEF, its chain listing and the flow's settings
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
@@ -443,7 +443,7 @@ proc module_path {path} {
 
 # Placed instances by their plain name, as the listing writes them
 set by_name {}
-foreach inst [$block getInsts] {
+foreach inst [concat $cells $blocks] {
   dict set by_name [string map {\\ {}} [$inst getName]] $inst
 }
 

@@ -1,4 +1,4 @@
-# Threshold flavour share and utilization of a placed level
+# Threshold flavour share and utilization of a routed level
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
@@ -28,8 +28,8 @@ if {$total == 0} {
 } else {
   set share [expr {100.0 * [dict get $counts SL] / $total}]
   verdict [expr {$share <= $slvt_limit}] "slvt share" [format \
-    "%d of %d cells (%.1f%%), limit %.0f%%; RVT %d, LVT %d; %d taps not counted" \
-    [dict get $counts SL] $total $share $slvt_limit [dict get $counts R] [dict get $counts L] $taps]
+    "%d of %d cells (%.1f%%), limit %.0f%%; RVT %d, LVT %d; %d taps and %d fillers not counted" \
+    [dict get $counts SL] $total $share $slvt_limit [dict get $counts R] [dict get $counts L] $taps $spacers]
 }
 
 puts [format "INFO utilization: %.1f%% (%.1f um2 of cells and taps in %.1f um2 of core outside %d blocks), %.1f%% with the blocks" \

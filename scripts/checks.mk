@@ -1,5 +1,6 @@
-# The project's own checks of the placed levels, after `make place`: floorplan and
-# scan targets, threshold flavours, a four-state run and a scan shift run
+# The project's own checks: floorplan and scan targets of the placed levels, after
+# `make place`, threshold flavours of the routed levels, a four-state run and a
+# scan shift run
 
 -include tools/checks_tools.mk
 
@@ -20,32 +21,46 @@ checks_settings = LEVEL=$(1) PLATFORM_DIR='$(CHECKS_PLATFORM)' DEF='$(BUILD)/$(1
   PIN_LAYERS='$($(1)_PIN_LAYERS_HORIZONTAL) $($(1)_PIN_LAYERS_VERTICAL)' \
   MACRO_HALO='$($(1)_MACRO_HALO)' BLOCK_SCAN_CHAINS='$($(1)_BLOCK_SCAN_CHAINS)'
 
-# Floorplan, scan and threshold checks of level $(1); both run before the verdict
+# Floorplan and scan checks of level $(1) on its placed layout, and its
+# threshold flavours on the routed one, since the limit is a share of every
+# logic cell, clock tree and repair buffers included
 define checks_level
-.PHONY: checks-$(1)
+.PHONY: checks-$(1) checks-vt-$(1)
 checks-$(1):
 	@mkdir -p $(CHECKS_BUILD)/$(1)
-	@status=0; \
-	for script in check_floorplan check_vt; do \
-	  $(call checks_settings,$(1)) $(CHECKS_OPENROAD) scripts/$$$$script.tcl \
-	    > $(CHECKS_BUILD)/$(1)/$$$$script.log 2>&1 || status=1; \
-	  $(CHECKS_VERDICTS) $(CHECKS_BUILD)/$(1)/$$$$script.log; \
-	done; \
-	exit $$$$status
+	@$(call checks_settings,$(1)) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHECKS_BUILD)/$(1)/check_floorplan.log 2>&1; \
+	status=$$$$?; $(CHECKS_VERDICTS) $(CHECKS_BUILD)/$(1)/check_floorplan.log; exit $$$$status
+
+checks-vt-$(1):
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@$(call checks_settings,$(1)) DEF='$(BUILD)/$(1)/final.def' $(CHECKS_OPENROAD) scripts/check_vt.tcl \
+	  > $(CHECKS_BUILD)/$(1)/check_vt.log 2>&1; \
+	status=$$$$?; $(CHECKS_VERDICTS) $(CHECKS_BUILD)/$(1)/check_vt.log; exit $$$$status
 endef
 
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_level,$(level))))
 
-.PHONY: checks xcheck xcheck-rtl xcheck-netlist scan-shift checks-selftest
+.PHONY: checks checks-vt xcheck xcheck-rtl xcheck-netlist scan-shift checks-selftest
 
-checks:
+checks checks-vt:
 	@status=0; \
 	for level in $(CHECKS_LEVELS); do \
-	  $(MAKE) --no-print-directory checks-$$level || status=1; \
+	  $(MAKE) --no-print-directory $@-$$level || status=1; \
 	done; \
 	exit $$status
 
-# Four-state runs of the top, on the RTL and on its synthesized netlist
+# Four-state runs of the top, on the RTL and on its synthesized netlist. The
+# design descriptions, testbench folder and netlist can be those of a patched
+# copy of the sources, and XCHECK_IDCODE then gives the IDCODE that it reads.
+XCHECK_DESIGN ?= designs/rasterizer.json
+XCHECK_TILE_DESIGN ?= designs/histogram_tile.json
+XCHECK_TB ?= tb
+XCHECK_NETLIST ?= $(BUILD)/rasterizer/1_synth.v
+XCHECK_IDCODE ?=
+xcheck_sources = --design $(XCHECK_DESIGN) --tile-design $(XCHECK_TILE_DESIGN) --tb $(XCHECK_TB) \
+  $(if $(XCHECK_IDCODE),--idcode $(XCHECK_IDCODE))
+
 xcheck:
 	@status=0; \
 	$(MAKE) --no-print-directory xcheck-rtl || status=1; \
@@ -53,11 +68,11 @@ xcheck:
 	exit $$status
 
 xcheck-rtl:
-	@XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck rtl --out $(CHECKS_BUILD)/xcheck
+	@XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck rtl $(xcheck_sources) --out $(CHECKS_BUILD)/xcheck
 
 xcheck-netlist:
-	@XCHECK_SIM_NETLIST='$(XCHECK_SIM_NETLIST)' scripts/xcheck netlist \
-	  --netlist $(BUILD)/rasterizer/1_synth.v --out $(CHECKS_BUILD)/xcheck
+	@XCHECK_SIM_NETLIST='$(XCHECK_SIM_NETLIST)' scripts/xcheck netlist $(xcheck_sources) \
+	  --netlist $(XCHECK_NETLIST) --out $(CHECKS_BUILD)/xcheck
 
 # Clocks of a chain setting such as "clk 15 acq_clk 1"
 checks_clocks = $(if $(1),$(firstword $(1)) $(call checks_clocks,$(wordlist 3,$(words $(1)),$(1))))
@@ -136,10 +151,10 @@ checks-selftest-floorplan:
 	$(call checks_expect_floorplan,missing_def,histogram_tile,'FAIL input',DEF=$(CHECKS_SELFTEST)/none.def) || status=1; \
 	exit $$status
 
-# Threshold flavours: two cells in five of the tile turned SLVT
+# Threshold flavours: two logic cells in five of the routed tile turned SLVT
 checks-selftest-vt:
 	@mkdir -p $(CHECKS_SELFTEST)
-	@python3 tests/cases/slvt_heavy.py $(CHECKS_TILE)/7_place.def $(CHECKS_SELFTEST)/tile_slvt.def > /dev/null; \
+	@python3 tests/cases/slvt_heavy.py $(CHECKS_TILE)/final.def $(CHECKS_SELFTEST)/tile_slvt.def > /dev/null; \
 	scripts/expect_failure tile_slvt $(CHECKS_SELFTEST)/tile_slvt.log 'FAIL slvt share' -- \
 	  env $(call checks_settings,histogram_tile) DEF=$(CHECKS_SELFTEST)/tile_slvt.def $(CHECKS_OPENROAD) scripts/check_vt.tcl
 

@@ -15,8 +15,10 @@ extras_copy = rm -rf $(2) && mkdir -p $(2) && \
     if [ -f $(1)/$$file ]; then mkdir -p $(2)/$$(dirname $$file) && cp $(1)/$$file $(2)/$$file; fi; \
   done
 
-# Flat timing: sessions of one mode and corner each, up to FLAT_JOBS at a time
+# Flat timing: sessions of one mode and corner each, up to FLAT_JOBS at a time,
+# with the top's constraints from FLAT_SDC_DIR
 FLAT_DIR := $(EXTRAS)/flat
+FLAT_SDC_DIR ?= constraints
 FLAT_JOBS ?= 4
 FLAT_INSERTION_PS ?= 595
 FLAT_SKEW_PS ?= 100
@@ -26,7 +28,7 @@ FLAT_FILES := layout/final.v parasitics/SS.spef parasitics/FF.spef
 # Settings of session $(1) (mode_corner), reading the out folders $(2) and $(3)
 flat_settings = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
   FLAT_CHECKS='$(if $(filter %_SS,$(1)),setup hold,hold)' \
-  FLAT_SDC=constraints/rasterizer_$(word 1,$(subst _, ,$(1))).sdc \
+  FLAT_SDC=$(FLAT_SDC_DIR)/rasterizer_$(word 1,$(subst _, ,$(1))).sdc \
   FLAT_TOP_OUT=$(2) FLAT_BLOCK_OUT=$(3) PLATFORM_DIR='$(EXTRAS_PLATFORM)' \
   FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS)
 

@@ -1,4 +1,4 @@
-# Placed level from its DEF, and the verdict lines shared by the checks
+# Placed or routed level from its DEF, and the verdict lines shared by the checks
 
 set failures 0
 set checks 0
@@ -79,12 +79,18 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Standard cells, taps included, against blocks (macros and hardened levels)
+# Standard cells, taps included, against blocks (macros and hardened levels).
+# Fillers and decaps of a routed layout are neither: they carry no logic and
+# would fill the core to 100%, so they are only counted.
 set cells {}
 set blocks {}
+set spacers 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend blocks $inst
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    incr spacers
   } else {
     lappend cells $inst
   }

@@ -1,4 +1,4 @@
-# Verilog netlist of a placed level, from its DEF
+# Verilog netlist of a placed or routed level, from its DEF
 
 set platform $env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,5 +9,13 @@ foreach lef $env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $env(DEF)
+
+# Fillers and decaps of a routed level hold no logic, and the simulator would
+# build them all, more than a million at the top
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 write_verilog $env(NETLIST)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A placed level with two cells in five turned SLVT, for the self-test of scripts/check_vt.tcl."""
+"""A level with two logic cells in five turned SLVT, for the self-test of scripts/check_vt.tcl."""
 
 import re
 import sys
@@ -20,7 +20,7 @@ def flavour(match):
 
 with open(source) as handle:
     text = handle.read()
-text = re.sub(r"^(\s+- \S+ (?!TAPCELL)\w+?)_ASAP7_75t_R\b", flavour, text, flags=re.M)
+text = re.sub(r"^(\s+- \S+ (?!TAPCELL|FILLER|DECAP)\w+?)_ASAP7_75t_R\b", flavour, text, flags=re.M)
 with open(output, "w") as handle:
     handle.write(text)
-print(f"slvt_heavy: {turned} of {count} RVT cells turned SLVT")
+print(f"slvt_heavy: {turned} of {count} RVT logic cells turned SLVT")

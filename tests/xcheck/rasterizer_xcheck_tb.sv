@@ -171,6 +171,10 @@ module rasterizer_xcheck_tb;
   endtask
 
   logic [31:0] idcode;
+  logic [31:0] idcode_expected = IDCODE_VALUE;
+
+  // A patched copy of the design may carry another version
+  initial void'($value$plusargs("idcode=%h", idcode_expected));
 
   initial begin
     wait (checking);
@@ -192,8 +196,9 @@ module rasterizer_xcheck_tb;
     // A burst that moved nothing would leave the outputs untested
     if (unknown_samples != 0 || samples == 0)
       $error("XCHECK FAIL: %0d of %0d samples of the control outputs unknown", unknown_samples, samples);
-    else if (beats_taken == 0 || idcode !== IDCODE_VALUE)
-      $error("XCHECK FAIL: the burst took %0d output beats and read IDCODE %h", beats_taken, idcode);
+    else if (beats_taken == 0 || idcode !== idcode_expected)
+      $error("XCHECK FAIL: the burst took %0d output beats and read IDCODE %h, expected %h", beats_taken, idcode,
+             idcode_expected);
     else
       $display("XCHECK PASS: %0d samples of the control outputs, none unknown", samples);
     $finish;
