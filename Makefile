@@ -36,7 +36,7 @@ help:
 CI_TOP_JOBS ?= 8
 CI_JOBS ?= 4
 
-.PHONY: ci-function-histogram_tile ci-function-rasterizer ci-layout
+.PHONY: ci-function-histogram_tile ci-function-rasterizer ci-function-eco1 ci-layout
 
 ci:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target THREADS=$(CI_JOBS) SIGNOFF_JOBS=$(CI_JOBS) \
@@ -56,7 +56,12 @@ ci-function-rasterizer:
 	signoff run signoff/rasterizer.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) \
 	  --out $(BUILD)/signoff/ci_rasterizer
 
-ci-layout: ci-function-histogram_tile place equiv ci-early checks checks-selftest equiv-selftest
+ci-layout: ci-function-histogram_tile ci-function-eco1 place equiv ci-early checks checks-selftest equiv-selftest
+
+# ECO 1's lock, design description and bench, on the patched copy of the sources
+ci-function-eco1: eco1-src
+	signoff run signoff/rasterizer_eco1.toml --only lock,design,bench -j $(CI_JOBS) \
+	  --out $(BUILD)/signoff/ci_eco1
 
 # The own checks read the placed levels, and the threshold check the routed ones
 checks checks-selftest: | place
@@ -69,17 +74,20 @@ ci-early: place views
 	    --out $(BUILD)/signoff/early_$$level || exit 1; \
 	done
 
-# Whole sign-off of each level on its final layout, tile first, the top's power
-# and IR drop during the self-test, then the own checks and the top's hold cell
-# classification with its self-test
-signoff: layout views
+# Whole sign-off of the tile and of ECO 1 on release 1.1's routed top, the
+# ECO's power and IR drop during the self-test, then the own checks of both
+# levels, those of the ECO's layout, and the release top's hold cell
+# classification with its self-test. Release 1.1's top is the ECO's start and
+# keeps its own record (runs/signoff-5.rst).
+signoff: layout views eco1
 	status=0; \
-	for level in $(LEVELS_TOP_LAST); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
-	    || status=1; \
-	done; \
-	signoff run signoff/rasterizer_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/rasterizer_self_test || status=1; \
-	$(MAKE) checks checks-vt xcheck scan-shift flat-timing ir-instances || status=1; \
+	signoff run signoff/histogram_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/histogram_tile || status=1; \
+	signoff run signoff/rasterizer_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/rasterizer_eco1 || status=1; \
+	signoff run signoff/rasterizer_eco1_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/rasterizer_eco1_self_test || status=1; \
+	$(MAKE) checks checks-vt || status=1; \
+	$(MAKE) eco1-checks eco1-checks-selftest || status=1; \
 	$(MAKE) hold-cells hold-cells-selftest || status=1; \
 	exit $$status

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reading the requirements and the plan only, working
 concrete cases through it. Each row below gives the failing case, its severity, what changed in the
 plan (or why nothing did) and the test or run that covers it. Bench runs are named as in
-``designs/rasterizer.json``. A second reading of the plan added the rows S1 to S4.
+``designs/rasterizer.json``. A second reading of the plan added the rows S1 to S4. The plan of ECO 1
+(release 1.2, STATUS_CLEAR and the IDCODE version) was read the same way against the released
+interface and RTL, which gave the rows E1 to E5. Their bench runs are those of the patched copy's
+design description (``build/eco1/src/designs/rasterizer.json``).
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +162,40 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
      - After a start the reader sends every complete batch; the self-test begins once the final
        ``hist_tlast`` is taken. Load on last removes the hang.
      - ``test=self_test`` (start with a full batch waiting)
+   * - E1
+     - A decision register loaded with the snapshot clears the counters one edge later, so an event
+       at the snapshot edge E is in neither interval. After ``rst_n`` with the request and the
+       qualifier at 1, the levelling snapshot clears an event of the first cycle.
+     - high
+     - The snapshot is taken again at E+1, the edge at which the counters restart, and that one is
+       read; the decision also needs the ``levelled`` flag, which the levelling snapshot never has.
+     - ``test=status_clear_edges`` (events of each kind at E, E+1 and E+2 in every pattern;
+       STATUS_CLEAR loaded before ``rst_n`` with events in the first cycles after it)
+   * - E2
+     - The ECO steps leave no site for new cells, new cells unconnected to the supplies, repaired
+       nets unrouted and new nets without parasitics.
+     - high
+     - One ECO stage in the flow's own order (``flow/eco1.tcl``): sign-off's parasitics of release
+       1.1, fillers removed, incremental global route, the change and repair, detailed placement with
+       the release cells locked, wires of touched nets destroyed, detailed route, fillers, global
+       connection, then database, DEF and GDS.
+     - ``signoff/rasterizer_eco1.toml``: frozen, routing, grid, lvs and parasitics
+   * - E3
+     - The qualifier's asynchronous clear by ``jtag_trst_n`` is an unlisted crossing.
+     - low
+     - The qualifier joins the ``jtag_trst_n`` entry, and its path to the decision register has an
+       entry of its own as qualified data.
+     - ``signoff/rasterizer_eco1.toml``: crossings
+   * - E4
+     - Dropped waveform packets can reach 65,536 in about 2 ms, so "every event exactly once" fails
+       in a long interval.
+     - low
+     - The rule holds for intervals of at most 65,535 events of one kind, and 65,535 reads as at
+       least that many (:doc:`interface`).
+     - ``test=status_clear_saturation`` (all three counters saturated in one interval, then cleared)
+   * - E5
+     - A host that adds STATUS and STATUS_CLEAR readings counts an event twice.
+     - low
+     - STATUS_CLEAR snapshots partition the events; a STATUS snapshot gives the counts since the last
+       clear.
+     - ``test=status_mixed`` (random STATUS and STATUS_CLEAR loads against the model)

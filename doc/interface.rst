@@ -225,7 +225,8 @@ All registers shift least significant bit first.
    * - IDCODE
      - 0001
      - 32
-     - 0x05241001, selected after reset
+     - 0x15241001 (version 1, release 1.2), 0x05241001 (version 0, releases 1.0 and 1.1); selected
+       after reset
    * - BYPASS
      - 1111
      - 1
@@ -243,11 +244,24 @@ All registers shift least significant bit first.
      - 49
      - Bit 0 valid, bits 16:1 dropped configuration packets, bits 32:17 dropped waveform packets,
        bits 48:33 discarded batches
+   * - STATUS_CLEAR
+     - 1011
+     - 49
+     - As STATUS, and the counters restart (version 1 only; version 0 parts select BYPASS)
 
 The STATUS counters saturate at 65,535 and clear on ``rst_n``. Loading the STATUS instruction (at
 Update-IR) takes a snapshot of all three counters at one core clock edge. The valid bit reads 1 once
 the snapshot has arrived. Four ``jtag_tck`` cycles in Run-Test/Idle between Update-IR and Capture-DR
 are always enough, and a capture with valid at 0 must be repeated.
+
+Loading STATUS_CLEAR takes the same snapshot and restarts all three counters at the edge at which it
+is taken. An event at that edge counts in the new interval, so its counter reads 1 there. The
+snapshots of successive STATUS_CLEAR loads therefore count every event exactly once, as long as no
+interval holds more than 65,535 events of one kind. A reading of 65,535 means at least that many,
+which dropped waveform packets can reach in about 2 ms. A STATUS snapshot gives the counts since the
+last STATUS_CLEAR or ``rst_n`` and clears nothing, so a host that adds up readings must add the
+STATUS_CLEAR ones alone. The snapshot that the port takes to level its handshake after either reset
+never clears.
 
 Memory self-test
 ----------------
@@ -291,5 +305,11 @@ Where requests meet
      - The self-test stops, done stays 0, and the buffer is empty.
    * - STATUS snapshot against a counter increment
      - The three counts come from one clock edge, before or after the increment.
+   * - STATUS_CLEAR against a counter increment
+     - Fixed: an event up to the restart edge is in the snapshot, an event at or after it in the
+       next interval. Each event is in exactly one STATUS_CLEAR snapshot.
+   * - STATUS_CLEAR in flight when ``rst_n`` or ``jtag_trst_n`` ends
+     - Free: the three counters restart together or none does. A load made after a capture with
+       valid at 1 that followed both resets always restarts them.
    * - Writer and reader in the buffer
      - Never meet: they always work in different halves, and the self-test runs alone.

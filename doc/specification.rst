@@ -391,6 +391,36 @@ Port budgets count from the mean clock arrival at the registers.
      - 4 ns of 10 ns
      - Test ports
 
+Revisions
+---------
+
+Release 1.2 is release 1.1 with ECO 1, made in gates on release 1.1's routed top. It adds the
+STATUS_CLEAR instruction (:doc:`interface`) and sets the IDCODE version field to 1. The tile, the SRAMs,
+the floorplan, every port and pin and the clock tree stay as they are. The RTL, testbench, model and
+constraint changes are one patch, ``eco/status_clear.patch``, which make applies to a copy of the
+sources in ``build/eco1/src``. The sources in ``rtl/`` and ``tb/`` stay those of release 1.1, so that
+make still rebuilds its database.
+
+The test access port keeps a clear qualifier, ``status_clear``, beside the request toggle. It is a
+register on the falling edge of ``jtag_tck``, cleared by ``jtag_trst_n``, written at every Update-IR of
+STATUS (0) or STATUS_CLEAR (1). The core reads it only in the cycle in which the synchronized toggle
+first differs from the acknowledge, two core cycles or more after it changed, so it crosses as data
+bundled with the toggle, under the same 900 ps bound as the other ``jtag_tck`` to ``clk`` paths.
+
+In that cycle (edge E) the snapshot is taken as before, and one register, ``clear_decision``, takes
+the decision to clear. At E+1 the three counters restart together, each at 1 if its event comes at
+that edge, and the snapshot is taken again. The port reads the second snapshot, since its synchronized
+acknowledge changes at least 10 ns after E. So every event up to E is in the snapshot and every event
+from E+1 on in the next interval. A second register, ``levelled``, is 0 after ``rst_n`` and is set at
+the first edge at which request and acknowledge are equal. The decision needs it, so the snapshot that
+levels the handshake after ``rst_n`` never clears, even when the qualifier is still 1 from a
+STATUS_CLEAR loaded before the reset. After ``jtag_trst_n`` the qualifier itself is 0.
+
+The two core registers are scan flops in a ``clk`` chain, on a leaf of their own clock group. The
+qualifier, like the rest of the test access port, is outside scan. ``flow/eco1.tcl`` makes the change
+(63 cells, three of them registers) and ``signoff/rasterizer_eco1.toml`` signs it off with release 1.1's
+routed top as its frozen start.
+
 Verification
 ------------
 
@@ -402,5 +432,9 @@ memory self-test over the test access port at each phase of traffic. The workloa
 time, which must be 8,192 cycles. The project's own scripts add a scan shift simulation through every
 chain, a four-state simulation in which no control output is unknown after reset, flat timing across
 both levels with skew and insertion delay, and the checks of utilization, SLVT share, channel widths,
-pin sides and IR drop per tile instance. The review findings and the test or run that covers each are
-in :doc:`design_review`.
+pin sides and IR drop per tile instance. The bench of release 1.2 adds runs with events at the
+edges of a clearing snapshot, counters saturated within one interval, mixed STATUS and STATUS_CLEAR
+loads against the model, and ``rst_n``, ``jtag_trst_n`` or both at minimum length in each core cycle
+of a clearing handshake, from random counts and with an access right after the reset. IDCODE and code
+1011 are read in ``test=reset_test``, which sign-off's gate-level check also runs on the ECO's
+netlist. The review findings and the test or run that covers each are in :doc:`design_review`.

@@ -12,13 +12,13 @@ gds = "build/eco1/final.gds"
 
 # Release 1.1's routed top is the start. The change adds three registers, the
 # clear qualifier in the test access port and the clear decision and levelled
-# flag in the core, whose flops hang on an existing leaf of the core clock.
-# Fillers are taken out for the new cells and placed again in the gaps.
+# flag in the core, whose flops hang on existing leaves of their clocks. The
+# change sweeps no gate.
 [frozen]
 start = "build/rasterizer/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_jtag_tap/status_clear$_DFFE_NN0P_", "u_status_counters.clear_decision$_SDFF_PP0_", "u_status_counters.levelled$_SDFF_PP0_"]
-reason = "fillers are removed and placed again around the ECO's cells; the three new registers are new sinks of the clock tree"
+except = ["u_jtag_tap/status_clear$_DFFE_NN0P_", "u_status_counters.clear_decision$_SDFF_PP0_", "u_status_counters.levelled$_SDFF_PP0_"]
+reason = "the three new registers of ECO 1 are new sinks of the jtag_tck and clk trees"
 
 # Targets of the ECO
 [[goal]]
