@@ -1,15 +1,9 @@
-# ECO 1 on release 1.1's routed top: STATUS_CLEAR and the IDCODE version.
-# The change is made by hand in gates on the release database, in the order of
-# the flow's own ECO stage. Every object it touches is found from the
-# registers that the RTL names, and the script stops where the netlist does
-# not have the shape that it expects. Equivalence with the synthesized copy
-# (files.synth of the ECO's sign-off) proves the result.
+# ECO 1 (STATUS_CLEAR, IDCODE version 1) in gates on release 1.1's routed top
 
 source [file join [file dirname [info script]] read.tcl]
 check_constraints
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set eco_dir $env(ECO_DIR)
 set reports $eco_dir/reports
 file mkdir $reports
@@ -27,8 +21,9 @@ proc slack_line {when} {
 }
 puts $summary [slack_line "release 1.1, sign-off parasitics"]
 
-# Netlist queries
-# The database keeps the brackets of register names escaped
+# Netlist queries. Every object that the change touches is found from the
+# registers that the RTL names, and the stage stops where the netlist does not
+# have the shape that it expects. The database keeps brackets escaped.
 proc inst {name} {
   set found [$::block findInst [string map {\[ \\[ \] \\]} $name]]
   if {$found eq "NULL"} {
@@ -318,7 +313,6 @@ proc nearest_copy {net anchor} {
 # The clear decision and the levelled flag: scan flops on the clock leaf and
 # scan enable of the first count bit, stitched into its chain just ahead of it
 set count_zero [inst {u_status_counters.config_count[0]$_SDFFE_PP0P_}]
-set scan_flop [[[inst {u_status_counters.status_snapshot[0]$_SDFFE_PP0P_}] getMaster] getName]
 set decision [add_cell {u_status_counters.clear_decision$_SDFF_PP0_} SDFHx1_ASAP7_75t_R $count_zero]
 set levelled [add_cell {u_status_counters.levelled$_SDFF_PP0_} SDFHx1_ASAP7_75t_R $count_zero]
 foreach flop [list $levelled $decision] {

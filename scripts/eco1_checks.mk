@@ -76,3 +76,10 @@ eco1-checks-selftest:
 	  --chains $(BUILD)/histogram_tile/scan_chains.txt --clocks clk --out $(ECO1_SELFTEST)/scan || status=1; \
 	$(MAKE) --no-print-directory flat-timing-selftest ir-instances-selftest $(eco1_extras) || status=1; \
 	exit $$status
+
+# Hand-off views of release 1.2 from the ECO's layout and sign-off run, in
+# build/extras_eco1 and build/handoff
+.PHONY: handoff-eco1
+handoff-eco1:
+	@$(MAKE) --no-print-directory handoff TOP_OUT=$(ECO1_OUT) EXTRAS=$(ECO1_EXTRAS) \
+	  HANDOFF_GDS=$(ECO1_DIR)/final.gds HANDOFF_CONSTRAINTS=$(ECO1_SRC)/constraints

@@ -140,6 +140,7 @@ HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 # The GDS and the tile's views come from the build folder, so the check holds
 # each to the hash that the top's sign-off recorded for it
 HANDOFF_GDS ?= $(BUILD)/rasterizer/final.gds
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_JUDGED := $(foreach corner,$(HANDOFF_CORNERS),build/histogram_tile/histogram_tile_$(corner).lib=$(BUILD)/histogram_tile/histogram_tile_$(corner).lib) \
   build/histogram_tile/histogram_tile.lef=$(IR_TILE_LEF)
 
@@ -155,7 +156,7 @@ handoff-inputs:
 # without driving cells, which the timing model would count into every arc.
 # OpenROAD makes them: the router cannot read the database that sign-off wrote,
 # nor take the divider of its SPEF.
-$(HANDOFF_WORK)/sdc/rasterizer_views.sdc: constraints/rasterizer_common.sdc
+$(HANDOFF_WORK)/sdc/rasterizer_views.sdc: $(HANDOFF_CONSTRAINTS)/rasterizer_common.sdc
 	@mkdir -p $(@D)
 	@sed '/^set_driving_cell/d' $< > $(@D)/rasterizer_common.sdc
 	@printf '%s\n' '# Top-level views: functional periods, scan free, no driving cells' 'set clk_period 941.176' \
