@@ -10,6 +10,21 @@ on a clean clone of commit 2f86b63) and from the project's own checks made in th
 same layouts. The SRAM has a typical view only, which serves every corner, so a figure
 that rests on it is marked as an estimate.
 
+Revisions
+---------
+
+Two revisions of the block exist, and the IDCODE register tells them apart: its version field (bits
+31:28) reads 0 on parts of release 1.0 or 1.1 and 1 on parts of release 1.2 (0x15241001). Release 1.2
+adds the STATUS_CLEAR instruction (code 1011, which version 0 takes as BYPASS) and changes nothing else
+that integration sees. Ports, pins, outline, supply straps, bump use and placement rules are the same,
+and so are the port budgets and clock pins. A chip that may carry either revision should read IDCODE
+before it loads 1011, and a host that adds STATUS readings must use STATUS_CLEAR on version 1 parts
+alone (:doc:`interface`).
+
+The views of release 1.2 come from ``make handoff-eco1``, which takes the ECO's layout and its sign-off
+run (``build/signoff/rasterizer_eco1``) in place of release 1.1's. Their Liberty and LEF have the
+same pins as release 1.1's, and the timing at the ports moves by a few picoseconds at most.
+
 Views
 -----
 

@@ -8,11 +8,12 @@ ECO1_CHECKS := $(BUILD)/checks/eco1
 ECO1_EXTRAS := $(BUILD)/extras_eco1
 ECO1_IDCODE := 15241001
 
-.PHONY: eco1-checks eco1-floorplan eco1-vt eco1-scan-shift eco1-xcheck eco1-flat-timing eco1-ir-instances
+.PHONY: eco1-checks eco1-floorplan eco1-vt eco1-scan-shift eco1-xcheck eco1-flat-timing eco1-ir-instances \
+  eco1-changed-lines
 
 eco1-checks:
 	@status=0; \
-	for part in floorplan vt scan-shift xcheck flat-timing ir-instances; do \
+	for part in floorplan vt scan-shift xcheck flat-timing ir-instances changed-lines; do \
 	  $(MAKE) --no-print-directory eco1-$$part || status=1; \
 	done; \
 	exit $$status
@@ -75,7 +76,15 @@ eco1-checks-selftest:
 	  scripts/scan_shift --level histogram_tile --def $(ECO1_SELFTEST)/tile_scan_swap.def \
 	  --chains $(BUILD)/histogram_tile/scan_chains.txt --clocks clk --out $(ECO1_SELFTEST)/scan || status=1; \
 	$(MAKE) --no-print-directory flat-timing-selftest ir-instances-selftest $(eco1_extras) || status=1; \
+	python3 tests/cases/uncovered_line.py $(ECO_PATCH) $(ECO1_OUT)/coverage/uncovered.txt $(ECO1_SELFTEST)/uncovered.txt; \
+	scripts/expect_failure eco1_changed_line $(ECO1_SELFTEST)/changed_line.log 'FAIL not reached' -- \
+	  python3 scripts/changed_lines.py --patch $(ECO_PATCH) --uncovered $(ECO1_SELFTEST)/uncovered.txt || status=1; \
 	exit $$status
+
+# Every RTL line that the patch adds is reached by the bench, as sign-off's
+# coverage run of the ECO lists what it left unreached
+eco1-changed-lines:
+	@python3 scripts/changed_lines.py --patch $(ECO_PATCH) --uncovered $(ECO1_OUT)/coverage/uncovered.txt
 
 # Hand-off views of release 1.2 from the ECO's layout and sign-off run, in
 # build/extras_eco1 and build/handoff
