@@ -78,16 +78,31 @@ ci-early: place views
 # ECO's power and IR drop during the self-test, then the own checks of both
 # levels, those of the ECO's layout, and the release top's hold cell
 # classification with its self-test. Release 1.1's top is the ECO's start and
-# keeps its own record (runs/signoff-5.rst).
-signoff: layout views eco1
-	status=0; \
+# keeps its own record (runs/signoff-5.rst). The tile's sign-off runs beside
+# the ECO's start extraction and stage.
+.PHONY: signoff-tile signoff-eco1 signoff-eco1-self-test signoff-checks
+
+signoff: layout views
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-eco1-self-test signoff-checks || status=1; \
+	exit $$status
+
+signoff-tile: layout views
 	signoff run signoff/histogram_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/histogram_tile || status=1; \
+	  --out $(BUILD)/signoff/histogram_tile
+
+signoff-eco1: eco1
 	signoff run signoff/rasterizer_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/rasterizer_eco1 || status=1; \
+	  --out $(BUILD)/signoff/rasterizer_eco1
+
+signoff-eco1-self-test: eco1
 	signoff run signoff/rasterizer_eco1_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/rasterizer_eco1_self_test || status=1; \
-	$(MAKE) checks checks-vt || status=1; \
-	$(MAKE) eco1-checks eco1-checks-selftest || status=1; \
-	$(MAKE) hold-cells hold-cells-selftest || status=1; \
+	  --out $(BUILD)/signoff/rasterizer_eco1_self_test
+
+signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks checks-vt || status=1; \
+	$(MAKE) --no-print-directory eco1-checks eco1-checks-selftest || status=1; \
+	$(MAKE) --no-print-directory hold-cells hold-cells-selftest || status=1; \
 	exit $$status
