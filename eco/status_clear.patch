@@ -16,18 +16,13 @@ diff -ruN -x '*.orig' a/constraints/rasterizer_common.sdc b/constraints/rasteriz
 diff -ruN -x '*.orig' a/designs/rasterizer.json b/designs/rasterizer.json
 --- a/designs/rasterizer.json
 +++ b/designs/rasterizer.json
-@@ -76,7 +76,13 @@
+@@ -76,7 +76,8 @@
        "+test=clear",
        "+test=self_test",
        "+test=self_test_reset",
 -      "+test=saturation"
 +      "+test=saturation",
-+      "+test=status_clear_edges",
-+      "+test=status_clear_saturation",
-+      "+test=status_mixed +seed=1",
-+      "+test=status_reset_core",
-+      "+test=status_reset_test",
-+      "+test=status_reset_both"
++      "+test=status_clear"
      ]
    },
    "spec": "doc/specification.rst",
@@ -234,50 +229,11 @@ diff -ruN -x '*.orig' a/tb/rasterizer_model.sv b/tb/rasterizer_model.sv
    typedef logic [SAMPLES_PER_WAVEFORM*SAMPLE_WIDTH-1:0] waveform_t;
  
    typedef struct packed {
-@@ -205,6 +211,8 @@
-     int config_dropped;
-     int waveform_dropped;
-     int batches_discarded;
-+    int status_held[STATUS_KINDS];
-+    int count_shift[STATUS_KINDS];
-     bit waveform_since_complete;
-     bit stop_pending;
-     rasterizer_model history[$];
-@@ -226,6 +234,8 @@
-       config_dropped = 0;
-       waveform_dropped = 0;
-       batches_discarded = 0;
-+      status_held = '{default: 0};
-+      count_shift = '{default: 0};
-       waveform_since_complete = 0;
-       stop_pending = 0;
-       history.delete();
-@@ -246,6 +256,8 @@
-       result.config_dropped = config_dropped;
-       result.waveform_dropped = waveform_dropped;
-       result.batches_discarded = batches_discarded;
-+      result.status_held = status_held;
-+      result.count_shift = count_shift;
-       result.waveform_since_complete = waveform_since_complete;
-       result.stop_pending = stop_pending;
-       result.history = history;
-@@ -265,6 +277,10 @@
-       hash = mix(hash, longint'(config_dropped));
-       hash = mix(hash, longint'(waveform_dropped));
-       hash = mix(hash, longint'(batches_discarded));
-+      for (int kind = 0; kind < STATUS_KINDS; kind++) begin
-+        hash = mix(hash, longint'(status_held[kind]));
-+        hash = mix(hash, longint'(count_shift[kind]));
-+      end
-       hash = mix(hash, longint'({waveform_since_complete, stop_pending}));
+@@ -277,6 +283,14 @@
        return hash;
      endfunction
-@@ -282,6 +298,62 @@
-         batches_discarded++;
-     endfunction
  
-+    // Status counts by kind
-+    function int count(int kind);
++    function int status_count(int kind);
 +      case (kind)
 +        KIND_CONFIG: return config_dropped;
 +        KIND_WAVEFORM: return waveform_dropped;
@@ -285,165 +241,40 @@ diff -ruN -x '*.orig' a/tb/rasterizer_model.sv b/tb/rasterizer_model.sv
 +      endcase
 +    endfunction
 +
-+    function void set_count(int kind, int value);
-+      case (kind)
-+        KIND_CONFIG: config_dropped = value;
-+        KIND_WAVEFORM: waveform_dropped = value;
-+        default: batches_discarded = value;
-+      endcase
-+    endfunction
-+
-+    // A history entry keeps the counts of its own time. Events counted in the core and clears
-+    // since then are kept in count_shift, so that an entry is never changed once it is shared.
-+    function int earlier_count(int packets, int kind);
-+      rasterizer_model earlier;
-+      int value;
-+      if (packets == 0)
-+        return count(kind);
-+      earlier = history[history.size() - packets];
-+      value = earlier.count(kind) + count_shift[kind] - earlier.count_shift[kind];
-+      return (value > COUNT_LIMIT) ? COUNT_LIMIT : value;
-+    endfunction
-+
-+    // An event seen at the counter's input in the core
-+    function void core_event(int kind);
-+      if (count(kind) < COUNT_LIMIT)
-+        set_count(kind, count(kind) + 1);
-+      count_shift[kind]++;
-+    endfunction
-+
-+    // The snapshot, with the effects of the latest packets not yet counted; 0 when that account is
-+    // impossible. A clear starts the next interval with what the snapshot left out.
-+    function bit take_status(int packets, bit clear);
-+      int held[STATUS_KINDS];
-+      if (packets > history.size())
-+        return 0;
-+      for (int kind = 0; kind < STATUS_KINDS; kind++) begin
-+        held[kind] = earlier_count(packets, kind);
-+        if (held[kind] < 0 || held[kind] > count(kind))
-+          return 0;
-+      end
-+      status_held = held;
-+      if (clear)
-+        for (int kind = 0; kind < STATUS_KINDS; kind++) begin
-+          set_count(kind, count(kind) - held[kind]);
-+          count_shift[kind] -= held[kind];
-+        end
-+      return 1;
-+    endfunction
-+
-     function void add_waveform(int index);
-       if (collecting == null)
-         collecting = new(config_length, config_offset);
-@@ -414,6 +486,13 @@
-       if (last_output_id > earlier.newest_known_id())
-         return null;
-       result = earlier.clone();
-+      for (int kind = 0; kind < STATUS_KINDS; kind++) begin
-+        if (earlier_count(packets, kind) < 0)
-+          return null;
-+        result.set_count(kind, earlier_count(packets, kind));
-+      end
-+      result.status_held = status_held;
-+      result.count_shift = count_shift;
-       while (result.complete.size() > 0 && result.complete[0].id <= last_output_id)
-         void'(result.complete.pop_front());
-       result.output_batch = output_batch;
-@@ -432,10 +511,11 @@
-     endfunction
- 
-     function string describe();
--      return $sformatf("length %0d offset %0d, %0d waveforms collecting, %0d batches due, counts %0d/%0d/%0d",
-+      return $sformatf("length %0d offset %0d, %0d waveforms collecting, %0d batches due, counts %0d/%0d/%0d, snapshot %0d/%0d/%0d",
-                        config_length, config_offset,
-                        (collecting == null) ? 0 : collecting.waveforms.size(),
--                       pending(), config_dropped, waveform_dropped, batches_discarded);
-+                       pending(), config_dropped, waveform_dropped, batches_discarded,
-+                       status_held[KIND_CONFIG], status_held[KIND_WAVEFORM], status_held[KIND_DISCARD]);
-     endfunction
- 
-     // Compares one output beat; returns an empty string when it is right
-@@ -639,12 +719,77 @@
+     function void count_discard();
+       if (batches_discarded < COUNT_LIMIT)
+         batches_discarded++;
+@@ -655,6 +669,30 @@
        return 1;
      endfunction
  
-+    // Events forced onto the counter inputs at one core edge
-+    function void core_events(logic [STATUS_KINDS-1:0] events);
-+      foreach (outcomes[i])
-+        for (int kind = 0; kind < STATUS_KINDS; kind++)
-+          if (events[kind])
-+            outcomes[i].core_event(kind);
-+    endfunction
-+
-+    // The counters and the snapshot held in reset
-+    function void counters_reset();
++    // After a STATUS_CLEAR read with no packet in flight every account counts from zero. The history
++    // goes too, because no rewind may reach back across the clear.
++    function void counts_cleared();
 +      foreach (outcomes[i]) begin
-+        for (int kind = 0; kind < STATUS_KINDS; kind++)
-+          outcomes[i].set_count(kind, 0);
-+        outcomes[i].status_held = '{default: 0};
-+        outcomes[i].count_shift = '{default: 0};
++        outcomes[i].config_dropped = 0;
++        outcomes[i].waveform_dropped = 0;
++        outcomes[i].batches_discarded = 0;
 +        outcomes[i].history.delete();
 +        outcomes[i].history_packets.delete();
 +      end
-+    endfunction
-+
-+    // The snapshot edge of a STATUS or STATUS_CLEAR load. A clearing snapshot holds the events of
-+    // its own edge, a plain one does not. With packets in flight the latest of them may not be
-+    // counted yet, and with free set the clear may have happened or not.
-+    function void status_snapshot(bit clear, bit free, logic [STATUS_KINDS-1:0] events,
-+                                  bit in_flight, longint beats_accepted);
-+      rasterizer_model result[$];
-+      rasterizer_model choice;
-+      int packets;
-+      int limit;
-+      foreach (outcomes[i]) begin
-+        packets = outcomes[i].history_packets.size();
-+        limit = 0;
-+        if (in_flight)
-+          while (limit < packets &&
-+                 outcomes[i].history_packets[packets - limit - 1].last_beat >= beats_accepted - BEATS_IN_FLIGHT)
-+            limit++;
-+        for (int cleared = 0; cleared <= 1; cleared++) begin
-+          if (!free && cleared != clear)
-+            continue;
-+          for (int back = 0; back <= limit; back++) begin
-+            choice = outcomes[i].clone();
-+            if (cleared) begin
-+              for (int kind = 0; kind < STATUS_KINDS; kind++)
-+                if (events[kind])
-+                  choice.core_event(kind);
-+              if (choice.take_status(back, 1))
-+                result.push_back(choice);
-+            end else if (choice.take_status(back, 0)) begin
-+              for (int kind = 0; kind < STATUS_KINDS; kind++)
-+                if (events[kind])
-+                  choice.core_event(kind);
-+              result.push_back(choice);
-+            end
-+          end
-+        end
-+      end
-+      if (result.size() == 0) begin
-+        fail($sformatf("no account of the counts fits a snapshot (%s)", outcomes[0].describe()));
-+        return;
-+      end
-+      outcomes = result;
 +      remove_duplicates();
 +    endfunction
 +
-+    // A STATUS or STATUS_CLEAR read, compared with the snapshot of every open account
-     function bit status(int config_count, int waveform_count, int discard_count);
-       rasterizer_model result[$];
-       foreach (outcomes[i])
--        if (outcomes[i].config_dropped == config_count &&
--            outcomes[i].waveform_dropped == waveform_count &&
--            outcomes[i].batches_discarded == discard_count)
-+        if (outcomes[i].status_held[KIND_CONFIG] == config_count &&
-+            outcomes[i].status_held[KIND_WAVEFORM] == waveform_count &&
-+            outcomes[i].status_held[KIND_DISCARD] == discard_count)
-           result.push_back(outcomes[i]);
-       if (result.size() == 0) begin
-         fail($sformatf("STATUS reads %0d dropped configurations, %0d dropped waveforms, %0d discarded batches; model: %s",
++    // The counts, when every open account agrees on them
++    function bit agreed_counts(output int counts[STATUS_KINDS]);
++      for (int kind = 0; kind < STATUS_KINDS; kind++)
++        counts[kind] = outcomes[0].status_count(kind);
++      foreach (outcomes[i])
++        for (int kind = 0; kind < STATUS_KINDS; kind++)
++          if (outcomes[i].status_count(kind) != counts[kind])
++            return 0;
++      return 1;
++    endfunction
++
+     function int fewest_pending();
+       int fewest;
+       fewest = outcomes[0].pending();
 diff -ruN -x '*.orig' a/tb/rasterizer_tb.sv b/tb/rasterizer_tb.sv
 --- a/tb/rasterizer_tb.sv
 +++ b/tb/rasterizer_tb.sv
@@ -458,213 +289,242 @@ diff -ruN -x '*.orig' a/tb/rasterizer_tb.sv b/tb/rasterizer_tb.sv
    localparam int IDCODE_LENGTH = 32;
    localparam int MBIST_STATUS_LENGTH = 18;
    localparam int STATUS_LENGTH = 49;
-@@ -182,6 +183,19 @@
+@@ -45,6 +46,11 @@
+   localparam int SELF_TEST_CYCLES_MAX = 6500;
+   localparam int SELF_TEST_START_CYCLES = 400;
+ 
++  // A counted packet reaches its counter 5.0 to 6.0 ns after the pins take its last beat while the
++  // parser is not held. The bounds allow one core period more on each side for the netlist.
++  localparam real COUNT_LATENCY_MIN_NS = 4.0;
++  localparam real COUNT_LATENCY_MAX_NS = 7.0;
++
+   // Output timing limits
+   localparam int MID_BATCH_GAP_MAX = 300;
+   localparam int QUIET_CYCLES = 1000;
+@@ -181,6 +187,20 @@
+   int self_tests_passed;
    logic [15:0] fail_allowed[$];
    logic [STATUS_LENGTH-1:0] status_read;
- 
-+  // Status handshake, as the bench follows it
-+  logic [3:0] ir_loading;
-+  bit request_level;
-+  bit clear_expected;
-+  bit clear_pending;
-+  bit clear_free;
-+  bit status_levelled;
-+  bit status_in_flight;
-+  int status_edges;
-+  logic [STATUS_KINDS-1:0] injected;
-+  longint event_totals[STATUS_KINDS];
-+  longint clear_read_totals[STATUS_KINDS];
++  real status_load_ns;
 +
++  // Status counts as the ports show them, with the time each counted packet was accepted and the
++  // STATUS_CLEAR readings added up since rst_n
++  bit counts_followed;
++  real counted_times[$];
++  int counted_kinds[$];
++  int counted_total[STATUS_KINDS];
++  int cleared_total[STATUS_KINDS];
++
++  // The request toggle and the clear qualifier that the TAP holds, followed from its pins
++  logic [3:0] instruction_loading;
++  bit request_toggle;
++  bit request_clears;
+ 
    // Failure and success
    function automatic void fail_now(string message);
-     $display("%0.3f ns: ERROR [%s] %s", $realtime / 1ns, test_name, message);
-@@ -479,6 +493,114 @@
+@@ -267,6 +287,7 @@
+   endfunction
+ 
+   always @(posedge acq_clk) begin
++    int counts_before[STATUS_KINDS];
+     if (!rst_n || !acq_rst_n) begin
+       if (acq_edges_in_reset == 0)
+         entry_watched = acq_ready_high_edges >= 2 && acq_edges_since_accept >= 4;
+@@ -325,8 +346,12 @@
+         accepted_packet.beats.push_back('{user: acq_tuser, last: acq_tlast, data: acq_tdata});
+         if (acq_tlast) begin
+           packets_accepted++;
++          if (counts_followed)
++            agreed_counts(counts_before);
+           scoreboard.packet(accepted_packet);
+           check_scoreboard();
++          if (counts_followed)
++            note_counted(counts_before);
+           accepted_packet = new();
+         end
+       end
+@@ -479,6 +504,13 @@
    always @(negedge jtag_tck)
      tap_negedge_time = $realtime;
  
-+  // Update-IR of STATUS or STATUS_CLEAR toggles the request and sets the clear qualifier
-+  always @(negedge jtag_tck) begin
-+    if (jtag_trst_n === 1'b1 && tap_state == UPDATE_IR && (ir_loading == IR_STATUS || ir_loading == IR_STATUS_CLEAR)) begin
-+      request_level = !request_level;
-+      clear_expected = ir_loading == IR_STATUS_CLEAR;
-+      clear_pending = clear_expected;
-+      clear_free = 0;
++  always @(negedge jtag_tck)
++    if (jtag_trst_n === 1'b1 && tap_state == UPDATE_IR &&
++        (instruction_loading == IR_STATUS || instruction_loading == IR_STATUS_CLEAR)) begin
++      request_toggle = !request_toggle;
++      request_clears = instruction_loading == IR_STATUS_CLEAR;
 +    end
-+  end
-+
-+  // Core side of the status handshake. The snapshot edge is the one at which the synchronized
-+  // request differs from the acknowledge, and it clears only once the handshake has been level
-+  // since the counters left reset. Events forced by the bench go to the model at their own edge.
-+  always @(posedge clk) begin : status_monitor
-+    logic running;
-+    logic request;
-+    logic acknowledge;
-+    logic [STATUS_KINDS-1:0] inputs;
-+    running = dut.u_status_counters.rst_n;
-+    request = dut.u_status_counters.request_sync;
-+    acknowledge = dut.u_status_counters.status_acknowledge;
-+    inputs = {dut.half_discarded, dut.waveform_dropped, dut.config_dropped};
-+    if (running !== 1'b1) begin
-+      status_levelled = 0;
-+      scoreboard.counters_reset();
-+      event_totals = '{default: 0};
-+    end else if ((^{request, acknowledge}) !== 1'bx) begin
-+      for (int kind = 0; kind < STATUS_KINDS; kind++)
-+        if (inputs[kind] === 1'b1)
-+          event_totals[kind]++;
-+      if (request != acknowledge) begin
-+        scoreboard.status_snapshot(status_levelled && clear_expected, status_levelled && clear_free, injected,
-+                                   status_in_flight, beats_accepted);
-+        check_scoreboard();
-+        status_edges++;
-+        clear_pending = 0;
-+        clear_free = 0;
-+      end else if (injected != '0) begin
-+        scoreboard.core_events(injected);
-+      end
-+      if (request == acknowledge)
-+        status_levelled = 1;
-+    end
-+  end
-+
-+  // Events forced onto the counter inputs, a quarter period after a clk edge so that they hold
-+  // through the next one. An input is forced low before its release, because a simulator may keep
-+  // the forced value until the driving register next changes.
-+  task automatic set_injected(input logic [STATUS_KINDS-1:0] events);
-+    injected = events;
-+    if (events[KIND_CONFIG]) begin
-+      force dut.config_dropped = 1'b1;
-+    end else begin
-+      force dut.config_dropped = 1'b0;
-+      release dut.config_dropped;
-+    end
-+    if (events[KIND_WAVEFORM]) begin
-+      force dut.waveform_dropped = 1'b1;
-+    end else begin
-+      force dut.waveform_dropped = 1'b0;
-+      release dut.waveform_dropped;
-+    end
-+    if (events[KIND_DISCARD]) begin
-+      force dut.half_discarded = 1'b1;
-+    end else begin
-+      force dut.half_discarded = 1'b0;
-+      release dut.half_discarded;
-+    end
-+  endtask
-+
-+  task automatic after_clk_edge();
-+    @(posedge clk);
-+    #(clk_period_ns / 4.0 * 1ns);
-+  endtask
-+
-+  // Each of the given kinds at each of the given edges with the given chance
-+  task automatic inject_events(input int edges, input int percent, input logic [STATUS_KINDS-1:0] kinds = '1);
-+    logic [STATUS_KINDS-1:0] events;
-+    repeat (edges) begin
-+      after_clk_edge();
-+      for (int kind = 0; kind < STATUS_KINDS; kind++)
-+        events[kind] = kinds[kind] && $urandom_range(99) < percent;
-+      set_injected(events);
-+    end
-+    after_clk_edge();
-+    set_injected('0);
-+  endtask
-+
-+  // Events at the snapshot edge E of the next load and at the two edges after it
-+  task automatic inject_at_snapshot(input logic [STATUS_KINDS-1:0] at_snapshot,
-+                                    input logic [STATUS_KINDS-1:0] at_next,
-+                                    input logic [STATUS_KINDS-1:0] at_second);
-+    int edges;
-+    edges = status_edges;
-+    do
-+      after_clk_edge();
-+    while (dut.u_status_counters.request_sync === dut.u_status_counters.status_acknowledge);
-+    set_injected(at_snapshot);
-+    after_clk_edge();
-+    if (status_edges != edges + 1)
-+      fail_now("bench error: events not placed at the snapshot edge");
-+    set_injected(at_next);
-+    after_clk_edge();
-+    set_injected(at_second);
-+    after_clk_edge();
-+    set_injected('0);
-+  endtask
 +
    // TAP operations: driven on the falling edge, sampled on the rising edge, and returning once the
    // state tracker has moved
    task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
-@@ -508,6 +630,7 @@
+@@ -508,6 +540,7 @@
      logic [3:0] captured;
      if (tap_state != RUN_TEST_IDLE)
        fail_now($sformatf("bench error: IR scan from TAP state %s", tap_state.name()));
-+    ir_loading = code;
++    instruction_loading = code;
      tap_step(1'b1, 1'b0, tdo);
      tap_step(1'b1, 1'b0, tdo);
      tap_step(1'b0, 1'b0, tdo);
-@@ -544,11 +667,9 @@
+@@ -544,21 +577,132 @@
        fail_now($sformatf("IDCODE reads %h, expected %h", value[31:0], IDCODE_VALUE));
    endtask
  
 -  // STATUS, compared with every open account of the traffic
 -  task automatic check_status();
-+  // The snapshot in the status register, compared with every open account of the traffic
-+  task automatic read_snapshot();
++  function automatic string status_name(logic [3:0] code);
++    return (code == IR_STATUS_CLEAR) ? "STATUS_CLEAR" : "STATUS";
++  endfunction
++
++  // A load of STATUS or STATUS_CLEAR and a scan of the snapshot that it takes
++  task automatic read_status(input logic [3:0] code, output int counts[STATUS_KINDS]);
      logic [63:0] value;
 -    tap_ir(IR_STATUS);
--    tap_idle(4);
++    tap_ir(code);
++    status_load_ns = tap_update_time / 1ns;
+     tap_idle(4);
      tap_dr(STATUS_LENGTH, 64'h0, value);
      if (value[0] !== 1'b1)
-       fail_now($sformatf("STATUS valid is %b four cycles after Update-IR", value[0]));
-@@ -557,8 +678,24 @@
-     if (!scoreboard.status(int'(value[16:1]), int'(value[32:17]), int'(value[48:33])))
-       fail_now(scoreboard.failure);
+-      fail_now($sformatf("STATUS valid is %b four cycles after Update-IR", value[0]));
++      fail_now($sformatf("%s valid is %b four cycles after Update-IR", status_name(code), value[0]));
+     if (^value[48:0] === 1'bx)
+-      fail_now($sformatf("STATUS has unknown bits: %h", value[48:0]));
+-    if (!scoreboard.status(int'(value[16:1]), int'(value[32:17]), int'(value[48:33])))
+-      fail_now(scoreboard.failure);
++      fail_now($sformatf("%s has unknown bits: %h", status_name(code), value[48:0]));
++    counts[KIND_CONFIG] = int'(value[16:1]);
++    counts[KIND_WAVEFORM] = int'(value[32:17]);
++    counts[KIND_DISCARD] = int'(value[48:33]);
      status_read = value[STATUS_LENGTH-1:0];
 -    $display("%0.3f ns: STATUS %0d dropped configurations, %0d dropped waveforms, %0d discarded batches",
 -             now_ns(), value[16:1], value[32:17], value[48:33]);
-+    $display("%0.3f ns: %0s %0d dropped configurations, %0d dropped waveforms, %0d discarded batches",
-+             now_ns(), (ir_loading == IR_STATUS_CLEAR) ? "STATUS_CLEAR" : "STATUS", value[16:1], value[32:17],
-+             value[48:33]);
++    $display("%0.3f ns: %s %0d dropped configurations, %0d dropped waveforms, %0d discarded batches",
++             now_ns(), status_name(code), counts[KIND_CONFIG], counts[KIND_WAVEFORM], counts[KIND_DISCARD]);
 +  endtask
 +
-+  task automatic read_status(input logic [3:0] code);
-+    tap_ir(code);
-+    tap_idle(4);
-+    read_snapshot();
-+    if (code == IR_STATUS_CLEAR) begin
-+      clear_read_totals[KIND_CONFIG] += status_read[16:1];
-+      clear_read_totals[KIND_WAVEFORM] += status_read[32:17];
-+      clear_read_totals[KIND_DISCARD] += status_read[48:33];
-+    end
-+  endtask
-+
++  // STATUS, compared with every open account of the traffic
 +  task automatic check_status();
-+    read_status(IR_STATUS);
++    int counts[STATUS_KINDS];
++    read_status(IR_STATUS, counts);
++    if (!scoreboard.status(counts[KIND_CONFIG], counts[KIND_WAVEFORM], counts[KIND_DISCARD]))
++      fail_now(scoreboard.failure);
++  endtask
++
++  // STATUS_CLEAR with no packet in flight, after which every account counts from zero
++  task automatic check_status_clear();
++    int counts[STATUS_KINDS];
++    read_status(IR_STATUS_CLEAR, counts);
++    if (!scoreboard.status(counts[KIND_CONFIG], counts[KIND_WAVEFORM], counts[KIND_DISCARD]))
++      fail_now(scoreboard.failure);
++    scoreboard.counts_cleared();
++  endtask
++
++  // Counted packets, noted at the acceptance of their last beat
++  function automatic void agreed_counts(output int counts[STATUS_KINDS]);
++    if (!scoreboard.agreed_counts(counts))
++      fail_now("bench error: the open accounts of the traffic differ in their counts");
++  endfunction
++
++  function automatic void note_counted(int earlier[STATUS_KINDS]);
++    int after[STATUS_KINDS];
++    agreed_counts(after);
++    for (int kind = 0; kind < STATUS_KINDS; kind++)
++      repeat (after[kind] - earlier[kind]) begin
++        counted_times.push_back(now_ns());
++        counted_kinds.push_back(kind);
++        counted_total[kind]++;
++      end
++  endfunction
++
++  function automatic void forget_counted();
++    counted_times.delete();
++    counted_kinds.delete();
++    counted_total = '{default: 0};
++    cleared_total = '{default: 0};
++  endfunction
++
++  function automatic string kind_name(int kind);
++    case (kind)
++      KIND_CONFIG: return "dropped configurations";
++      KIND_WAVEFORM: return "dropped waveforms";
++      default: return "discarded batches";
++    endcase
++  endfunction
++
++  // Packets of one kind that have surely, or possibly, reached their counter before the given time
++  function automatic int counted_before(int kind, real time_ns, bit surely);
++    int count;
++    count = 0;
++    foreach (counted_times[i])
++      if (counted_kinds[i] == kind &&
++          counted_times[i] + (surely ? COUNT_LATENCY_MAX_NS : COUNT_LATENCY_MIN_NS) < time_ns)
++        count++;
++    return count;
++  endfunction
++
++  // Every counted packet has reached its counter
++  function automatic bit counts_settled();
++    for (int kind = 0; kind < STATUS_KINDS; kind++)
++      if (counted_before(kind, now_ns(), 1) != counted_total[kind])
++        return 0;
++    return 1;
++  endfunction
++
++  // The STATUS_CLEAR readings so far and this reading together hold exactly the packets counted
++  // before the snapshot edge. That edge is the third core edge after Update-IR for STATUS and the
++  // fourth for STATUS_CLEAR, or one later on the netlist.
++  function automatic void check_counted(logic [3:0] code, real load_ns, int counts[STATUS_KINDS]);
++    real early_ns;
++    real late_ns;
++    int low;
++    int high;
++    early_ns = load_ns + ((code == IR_STATUS_CLEAR) ? 3.0 : 2.0) * clk_period_ns;
++    late_ns = early_ns + 2.0 * clk_period_ns;
++    for (int kind = 0; kind < STATUS_KINDS; kind++) begin
++      low = counted_before(kind, early_ns, 1) - cleared_total[kind];
++      high = counted_before(kind, late_ns, 0) - cleared_total[kind];
++      if (counts[kind] < low || counts[kind] > high)
++        fail_now($sformatf("%s reads %0d %s, expected %0d to %0d from the packets counted since the last clear",
++                           status_name(code), counts[kind], kind_name(kind), low, high));
++      if (code == IR_STATUS_CLEAR)
++        cleared_total[kind] += counts[kind];
++    end
++  endfunction
++
++  task automatic check_followed(input logic [3:0] code);
++    int counts[STATUS_KINDS];
++    read_status(code, counts);
++    check_counted(code, status_load_ns, counts);
++  endtask
++
++  // A load whose snapshot is never scanned, with no packet in flight
++  task automatic load_unread(input logic [3:0] code);
++    if (!counts_settled())
++      fail_now("bench error: counted packets in flight at an unread load");
++    tap_ir(code);
++    if (code == IR_STATUS_CLEAR)
++      for (int kind = 0; kind < STATUS_KINDS; kind++)
++        cleared_total[kind] = counted_total[kind];
    endtask
  
    // Self-test control, with the start rule of MBIST_CTRL
-@@ -643,6 +780,8 @@
-   // Reset pins with the bench's own account of what they do
-   task automatic set_core_reset(input bit active);
-     avoid_edges();
-+    if (clear_pending)
-+      clear_free = 1;
-     if (active) begin
-       rst_n = 1'b0;
-       input_resetting = 1;
-@@ -680,8 +819,12 @@
-   endtask
- 
+@@ -652,6 +796,7 @@
+       start_seen_low = 0;
+     end else begin
+       rst_n = 1'b1;
++      forget_counted();
+       // The design's own assertions are off from power-up until the first release, because from
+       // a random start they see state that the reset has not yet reached.
+       $asserton;
+@@ -682,6 +827,8 @@
    task automatic set_test_reset(input bit active);
-+    if (clear_pending)
-+      clear_free = 1;
      if (active) begin
        jtag_trst_n = 1'b0;
-+      clear_expected = 0;
-+      request_level = 0;
++      request_toggle = 0;
++      request_clears = 0;
        start_bit = 0;
        if (rst_n)
          start_seen_low = 1;
-@@ -1118,7 +1261,7 @@
+@@ -1118,7 +1265,7 @@
      tap_dr(IDCODE_LENGTH + 8, 64'h5A, value);
      if (value[31:0] !== IDCODE_VALUE || value[39:32] !== 8'h5A)
        fail_now($sformatf("IDCODE after an IR scan reads %h", value[39:0]));
@@ -673,7 +533,7 @@ diff -ruN -x '*.orig' a/tb/rasterizer_tb.sv b/tb/rasterizer_tb.sv
      foreach (codes[i]) begin
        tap_ir(codes[i]);
        tap_dr(9, 64'h1B5, value);
-@@ -1138,6 +1281,11 @@
+@@ -1138,6 +1285,12 @@
      tap_dr(STATUS_LENGTH + 8, 64'hC3, value);
      if (value[0] !== 1'b1 || value[48:1] !== 48'h0 || value[56:49] !== 8'hC3)
        fail_now($sformatf("STATUS 57-bit scan reads %h", value[56:0]));
@@ -682,232 +542,316 @@ diff -ruN -x '*.orig' a/tb/rasterizer_tb.sv b/tb/rasterizer_tb.sv
 +    tap_dr(STATUS_LENGTH + 8, 64'h3C, value);
 +    if (value[0] !== 1'b1 || value[48:1] !== 48'h0 || value[56:49] !== 8'h3C)
 +      fail_now($sformatf("STATUS_CLEAR 57-bit scan reads %h", value[56:0]));
++    scoreboard.counts_cleared();
  
      // Eight beats of a waveform wait in the FIFO, one more before each reset
      fill_both_halves(2, random_offset());
-@@ -1530,6 +1678,194 @@
+@@ -1498,7 +1651,8 @@
      finish_pass();
    endtask
  
-+  // STATUS_CLEAR with events forced at the snapshot edge E, at E+1 and at E+2. Over eight rounds
-+  // each kind sees every pattern of the three edges.
-+  task automatic test_status_clear_edges();
-+    logic [STATUS_KINDS-1:0] at_edge[3];
-+    int pattern;
-+    start_up();
-+    inject_events(24, 50);
-+    for (int round = 0; round < 16; round++) begin
-+      for (int kind = 0; kind < STATUS_KINDS; kind++) begin
-+        pattern = (round + 3 * kind) % 8;
-+        for (int offset = 0; offset < 3; offset++)
-+          at_edge[offset][kind] = pattern[offset];
-+      end
-+      fork
-+        inject_at_snapshot(at_edge[0], at_edge[1], at_edge[2]);
-+      join_none
-+      read_status(IR_STATUS_CLEAR);
-+      wait fork;
-+
-+      // The same snapshot scanned again, then the next interval
-+      read_snapshot();
-+      read_status(IR_STATUS);
-+      inject_events($urandom_range(1, 12), 40);
-+      tap_idle($urandom_range(3));
-+    end
-+
-+    // STATUS_CLEAR loaded before rst_n leaves the request and the qualifier at 1, so the snapshot
-+    // that levels the handshake comes with the first edge out of reset and must not clear
-+    for (int round = 0; round < 4; round++) begin
-+      if (request_level)
-+        read_status(IR_STATUS);
-+      read_status(IR_STATUS_CLEAR);
-+      inject_events($urandom_range(1, 12), 40);
-+      at_phase(1, $urandom_range(99) / 100.0);
-+      fork
-+        inject_events(40, (round < 2) ? 100 : 60);
-+      join_none
-+      pulse_resets(1, 0, 0, RESET_MINIMUM_NS, 0.0);
-+      wait fork;
-+      read_snapshot();
-+      read_status(IR_STATUS);
-+      read_status(IR_STATUS_CLEAR);
-+    end
-+    finish_pass();
-+  endtask
-+
-+  // A count driven past its limit within one interval, then cleared
-+  task automatic test_status_clear_saturation();
-+    start_up();
-+    hist_ready_percent = 100;
-+    acq_gap_percent = 0;
-+    read_status(IR_STATUS_CLEAR);
-+
-+    // The discard count stops exactly at the limit, the other two go past it
-+    fork
-+      inject_events(COUNT_LIMIT, 100);
-+    join_none
-+    wait_cycles(COUNT_LIMIT - 20);
-+    read_status(IR_STATUS);
-+    wait fork;
-+    inject_events(8, 100, 3'b011);
-+    send(one_beat_waveform());
+-  // The dropped-waveform count driven to its limit and beyond, then cleared by rst_n
++  // The dropped-waveform count driven to its limit and beyond within one interval, cleared by
++  // STATUS_CLEAR and counted again from zero, then cleared by rst_n
+   task automatic check_dropped_waveforms(input int expected);
+     check_status();
+     if (int'(status_read[32:17]) != expected)
+@@ -1510,6 +1664,14 @@
+     hist_ready_percent = 100;
+     acq_gap_percent = 0;
+ 
++    // The interval begins with a clear
++    repeat (3)
++      send(one_beat_waveform());
 +    send(config_packet(0, 0, 0, 1));
 +    wait_sent();
 +    wait_cycles(40);
-+    read_status(IR_STATUS);
-+    if (status_read[48:1] !== {3{16'(COUNT_LIMIT)}})
-+      fail_now($sformatf("STATUS reads %h past the limit", status_read[48:1]));
++    check_status_clear();
 +
-+    // Cleared with events around the snapshot edge, then counted from 1 or 0
-+    fork
-+      inject_at_snapshot(3'b111, 3'b101, 3'b001);
-+    join_none
-+    read_status(IR_STATUS_CLEAR);
-+    wait fork;
-+    if (status_read[48:1] !== {3{16'(COUNT_LIMIT)}})
-+      fail_now($sformatf("STATUS_CLEAR reads %h at the limit", status_read[48:1]));
-+    read_status(IR_STATUS);
-+    if (status_read[48:1] !== {16'd1, 16'd0, 16'd2})
-+      fail_now($sformatf("STATUS reads %h after the clear, expected 1/0/2 events", status_read[48:1]));
+     repeat (COUNT_LIMIT - 4)
+       send(one_beat_waveform());
+     wait_sent();
+@@ -1523,6 +1685,18 @@
+     wait_cycles(40);
+     check_dropped_waveforms(COUNT_LIMIT);
+ 
++    // Cleared at the limit, then counted from zero
++    check_status_clear();
++    repeat (5)
++      send(one_beat_waveform());
++    send(config_packet(MAX_BATCH + 1, 0, 0, 1));
++    send(config_packet(4, 0, 0, 1));
++    send_waveforms(1);
++    send(config_packet(4, 0, 1, 1));
++    wait_sent();
++    wait_cycles(40);
++    check_status();
 +
-+    // Packets counted in the new interval
-+    send(config_packet(6, random_offset(), 0, 1));
-+    send_waveforms(2);
+     at_phase(1, 0.3);
+     pulse_resets(1, 0, 0, RESET_MINIMUM_NS, 0.0);
+     wait_cycles(20);
+@@ -1530,6 +1704,242 @@
+     finish_pass();
+   endtask
+ 
++  // A batch discarded by a clear after its first waveform, a dropped configuration and a dropped
++  // waveform, 19 beats in all, of which the last three are counted
++  localparam int GROUP_BEATS = BEATS_PER_WAVEFORM + 3;
++
++  function automatic void send_counted_group();
++    send_waveforms(1);
++    send(config_packet(MAX_BATCH, random_offset(), 1, 1));
++    send(config_packet(0, random_offset(), 0, 1));
 +    send(one_beat_waveform());
-+    send(waveform_packet(random_waveform(), 7));
-+    send(config_packet(MAX_BATCH + 5, 0, 0, 1));
-+    send(config_packet(3, random_offset(), 1, 1));
-+    wait_quiet();
-+    read_status(IR_STATUS);
-+    read_status(IR_STATUS_CLEAR);
-+    read_status(IR_STATUS);
-+    if (status_read[48:1] !== 48'h0)
-+      fail_now($sformatf("STATUS reads %h after a clear with no events", status_read[48:1]));
-+    finish_pass();
-+  endtask
++  endfunction
 +
-+  // A packet that the status counters count, or a configuration
-+  function automatic rasterizer_packet counted_packet();
-+    case ($urandom_range(7))
-+      0: return one_beat_waveform();
-+      1: return waveform_packet(random_waveform(), $urandom_range(2, BEATS_PER_WAVEFORM - 1));
-+      2: return waveform_packet(random_waveform(), $urandom_range(BEATS_PER_WAVEFORM + 1, BEATS_PER_WAVEFORM + 4));
-+      3: return config_packet(0, random_offset(), 0, 1);
-+      4: return config_packet($urandom_range(MAX_BATCH + 1, 511), random_offset(), 0, 1);
-+      5: return config_packet($urandom_range(1, 6), random_offset(), 0, 2);
-+      6: return config_packet($urandom_range(20, MAX_BATCH), random_offset(), 1, 1);
-+      default: return config_packet($urandom_range(20, MAX_BATCH), random_offset(), 0, 1);
++  function automatic int group_beat(int kind);
++    case (kind)
++      KIND_DISCARD: return BEATS_PER_WAVEFORM;
++      KIND_CONFIG: return BEATS_PER_WAVEFORM + 1;
++      default: return BEATS_PER_WAVEFORM + 2;
 +    endcase
 +  endfunction
 +
-+  // Random traffic with every kind of counted packet, and STATUS and STATUS_CLEAR loads at random
-+  // times. The STATUS_CLEAR reads add up to every event at the counter inputs.
-+  task automatic test_status_mixed();
-+    start_up();
-+    hist_ready_percent = $urandom_range(50, 100);
-+    acq_gap_percent = $urandom_range(0, 40);
-+    clear_read_totals = '{default: 0};
-+    send(config_packet(64, random_offset(), 0, 1));
-+    status_in_flight = 1;
-+    fork
-+      repeat (60) begin
-+        repeat ($urandom_range(1, 3))
-+          send(counted_packet());
-+        send_waveforms(1);
-+        wait_sent();
-+        #($urandom_range(800) * 1ns);
-+      end
-+    join_none
-+    repeat (40) begin
-+      tap_idle($urandom_range(30));
-+      read_status(($urandom_range(1) == 0) ? IR_STATUS : IR_STATUS_CLEAR);
-+    end
-+    wait fork;
-+    wait_quiet();
-+    status_in_flight = 0;
-+    read_status(IR_STATUS_CLEAR);
-+    foreach (clear_read_totals[kind])
-+      if (clear_read_totals[kind] != event_totals[kind])
-+        fail_now($sformatf("STATUS_CLEAR reads add up to %0d events of kind %0d, the counter input saw %0d",
-+                           clear_read_totals[kind], kind, event_totals[kind]));
-+    $display("%0.3f ns: STATUS_CLEAR reads add up to %0d/%0d/%0d events", now_ns(),
-+             clear_read_totals[KIND_CONFIG], clear_read_totals[KIND_WAVEFORM], clear_read_totals[KIND_DISCARD]);
-+    read_status(IR_STATUS);
-+    finish_pass();
++  task automatic wait_counted();
++    wait_sent();
++    while (!counts_settled())
++      @(posedge clk);
 +  endtask
 +
-+  // rst_n, jtag_trst_n or both at their minimum length, starting at each core cycle of a clearing
-+  // handshake from one cycle before Update-IR to four jtag_tck cycles after it, from random counts
-+  // and a random toggle and qualifier, with events forced throughout
-+  task automatic test_status_reset(input bit core, input bit test);
-+    int steps;
-+    real offset_ns;
-+    real length_ns;
-+    start_up();
-+    steps = int'($ceil(4 * TCK_PERIOD_NS / clk_period_ns)) + 2;
-+    length_ns = core ? RESET_MINIMUM_NS : TRST_MINIMUM_NS;
-+    for (int step = 0; step < steps; step++) begin
-+      offset_ns = (step - 1) * clk_period_ns;
-+      inject_events($urandom_range(4, 16), 50);
-+      inject_events(1, 100);
-+      repeat ($urandom_range(1))
-+        read_status(($urandom_range(1) == 0) ? IR_STATUS : IR_STATUS_CLEAR);
++  // The given rising edge of clk after a time, from the bench's own clock
++  function automatic real clk_edge_after(real time_ns, int edge_number);
++    real first;
++    first = $floor((time_ns - clk_phase_ns) / clk_period_ns) + 1.0;
++    return clk_phase_ns + (first + edge_number - 1) * clk_period_ns;
++  endfunction
 +
-+      fork
-+        inject_events(200, 20);
-+      join_none
-+      fork
-+        tap_ir(IR_STATUS_CLEAR);
-+        begin
-+          wait (tap_state == UPDATE_IR);
-+          #((TCK_PERIOD_NS / 2.0 + offset_ns) * 1ns);
-+          pulse_resets(core, 0, test, length_ns, 0.0);
-+        end
-+      join
++  // The snapshot of a load is taken at the third core edge after Update-IR, and a counted packet
++  // reaches its counter at the fifth core edge after the FIFO takes its last beat, one acq_clk
++  // period after the pins do. These hold in zero-delay simulation and serve only to place packets.
++  function automatic real counted_edge(real accepted_ns);
++    return clk_edge_after(accepted_ns + ACQ_PERIOD_NS, 5);
++  endfunction
 +
-+      // An access in the first cycle after the reset
-+      if (test)
-+        test_step();
-+      read_status(($urandom_range(1) == 0) ? IR_STATUS : IR_STATUS_CLEAR);
-+      wait fork;
-+      read_status(IR_STATUS_CLEAR);
-+      if (step % 4 == 0)
-+        read_status(IR_STATUS);
++  // A load with one packet of the given kind reaching its counter at the given core edge from the
++  // snapshot edge, in a stream of three groups. The stream is placed by the bench's own clocks,
++  // so the check does not depend on where it lands.
++  task automatic placed_load(input logic [3:0] code, input int kind, input int offset);
++    real update_ns;
++    real target_ns;
++    real accepted_ns;
++    real queue_ns;
++    int waits;
++    bit found;
++    if (acq_packets.size() != 0 || acq_tvalid === 1'b1)
++      fail_now("bench error: traffic left over before a placed load");
++    @(negedge jtag_tck);
++    found = 0;
++    for (waits = 0; waits < 16 && !found; waits++) begin
++      update_ns = now_ns() + (10 + waits) * TCK_PERIOD_NS;
++      target_ns = clk_edge_after(update_ns, 3) + offset * clk_period_ns;
++      accepted_ns = acq_phase_ns + $ceil((target_ns - 8.0 - acq_phase_ns) / ACQ_PERIOD_NS) * ACQ_PERIOD_NS;
++      while (!found && accepted_ns < target_ns - 3.0) begin
++        if (counted_edge(accepted_ns) > target_ns - clk_period_ns / 4.0 &&
++            counted_edge(accepted_ns) < target_ns + clk_period_ns / 4.0)
++          found = 1;
++        else
++          accepted_ns += ACQ_PERIOD_NS;
++      end
 +    end
++    waits--;
++    if (!found)
++      fail_now("bench error: no acq_clk edge places the packet");
++    queue_ns = accepted_ns - (GROUP_BEATS + group_beat(kind) + 1) * ACQ_PERIOD_NS - ACQ_PERIOD_NS / 4.0;
++    fork
++      begin
++        #((queue_ns - now_ns()) * 1ns);
++        repeat (3)
++          send_counted_group();
++      end
++    join_none
++    tap_idle(waits);
++    check_followed(code);
++    if (status_load_ns < update_ns - 0.001 || status_load_ns > update_ns + 0.001)
++      fail_now("bench error: Update-IR not where the stream expects it");
++    found = 0;
++    foreach (counted_times[i])
++      if (counted_kinds[i] == kind && counted_times[i] > accepted_ns - 0.01 && counted_times[i] < accepted_ns + 0.01)
++        found = 1;
++    if (!found)
++      fail_now($sformatf("bench error: no packet of kind %0d accepted at %0.3f ns", kind, accepted_ns));
++  endtask
++
++  // Each kind at the snapshot edge of STATUS_CLEAR and at the two edges after it, then one kind
++  // after another over a whole group from six edges before, with STATUS between
++  task automatic sweep_status_loads();
++    for (int offset = 0; offset <= 2; offset++)
++      for (int kind = 0; kind < STATUS_KINDS; kind++)
++        placed_load(IR_STATUS_CLEAR, kind, offset);
++    for (int step = 0; step < GROUP_BEATS * ACQ_PERIOD_NS / clk_period_ns + 1; step++) begin
++      placed_load(IR_STATUS_CLEAR, step % STATUS_KINDS, step - 6);
++      if (step % 3 == 1)
++        placed_load(IR_STATUS, $urandom_range(STATUS_KINDS - 1), $urandom_range(8) - 3);
++    end
++  endtask
++
++  // The request toggle and the clear qualifier brought to the given state by loads never scanned
++  task automatic set_request(input bit toggle, input bit clears);
++    if (request_toggle == toggle && request_clears == clears)
++      return;
++    if (request_toggle == toggle)
++      load_unread(($urandom_range(1) == 0) ? IR_STATUS : IR_STATUS_CLEAR);
++    load_unread(clears ? IR_STATUS_CLEAR : IR_STATUS);
++  endtask
++
++  // rst_n, jtag_trst_n or both at their minimum length, starting at the given time after the
++  // Update-IR of a STATUS_CLEAR, from random counts and the given request toggle and clear qualifier
++  task automatic reset_in_clear(input bit core, input bit test, input real offset_ns, input int start);
++    int pending[STATUS_KINDS];
++    int counts[STATUS_KINDS];
++    logic [3:0] code;
++    bit kept;
++    bit cleared;
++
++    // Start state, then random counts of each kind
++    wait_counted();
++    set_request(start[1], start[0]);
++    repeat ($urandom_range(1, 3))
++      send(config_packet(($urandom_range(1) == 0) ? 0 : $urandom_range(MAX_BATCH + 1, 511), random_offset(), 0, 1));
++    repeat ($urandom_range(1, 3))
++      send(one_beat_waveform());
++    repeat ($urandom_range(1, 2)) begin
++      send_waveforms(1);
++      send(config_packet(MAX_BATCH, random_offset(), 1, 1));
++    end
++    wait_counted();
++    for (int kind = 0; kind < STATUS_KINDS; kind++)
++      pending[kind] = counted_total[kind] - cleared_total[kind];
++
++    fork
++      tap_ir(IR_STATUS_CLEAR);
++      begin
++        wait (tap_state == EXIT1_IR);
++        #((1.5 * TCK_PERIOD_NS + offset_ns) * 1ns);
++        pulse_resets(core, 0, test, core ? RESET_MINIMUM_NS : TRST_MINIMUM_NS, 0.0);
++      end
++    join
++
++    // An access in the first cycle after the reset, and after rst_n packets from its first cycle
++    if (core)
++      send_counted_group();
++    if (test)
++      test_step();
++    code = ($urandom_range(1) == 0) ? IR_STATUS : IR_STATUS_CLEAR;
++    read_status(code, counts);
++    if (core) begin
++      check_counted(code, status_load_ns, counts);
++      if (test)
++        $display("%0.3f ns: rst_n and jtag_trst_n %0.2f ns from Update-IR of STATUS_CLEAR", now_ns(), offset_ns);
++      else
++        $display("%0.3f ns: rst_n %0.2f ns from Update-IR of STATUS_CLEAR", now_ns(), offset_ns);
++      return;
++    end
++
++    // After jtag_trst_n alone the three counts were either cleared or kept, and that is fixed once
++    // the reset comes before Update-IR or after the clearing edge
++    kept = 1;
++    cleared = 1;
++    for (int kind = 0; kind < STATUS_KINDS; kind++) begin
++      kept &= counts[kind] == pending[kind];
++      cleared &= counts[kind] == 0;
++    end
++    if (!kept && !cleared)
++      fail_now($sformatf("%s after jtag_trst_n reads %0d/%0d/%0d, expected %0d/%0d/%0d or all cleared",
++                         status_name(code), counts[KIND_CONFIG], counts[KIND_WAVEFORM], counts[KIND_DISCARD],
++                         pending[KIND_CONFIG], pending[KIND_WAVEFORM], pending[KIND_DISCARD]));
++    if (offset_ns < 0.0 && !kept)
++      fail_now("counters cleared although jtag_trst_n came before Update-IR of STATUS_CLEAR");
++    if (offset_ns > 5.0 * clk_period_ns && !cleared)
++      fail_now("counters not cleared although jtag_trst_n came after the clearing edge");
++    if (cleared)
++      $display("%0.3f ns: jtag_trst_n %0.2f ns from Update-IR of STATUS_CLEAR, counts cleared", now_ns(), offset_ns);
++    else
++      $display("%0.3f ns: jtag_trst_n %0.2f ns from Update-IR of STATUS_CLEAR, counts kept", now_ns(), offset_ns);
++    if (cleared)
++      for (int kind = 0; kind < STATUS_KINDS; kind++)
++        cleared_total[kind] += pending[kind];
++    if (code == IR_STATUS_CLEAR)
++      for (int kind = 0; kind < STATUS_KINDS; kind++)
++        cleared_total[kind] += counts[kind];
++  endtask
++
++  // STATUS_CLEAR against the packets counted at the ports: loads swept over a stream of counted
++  // packets, mixed with STATUS, then minimum resets in each cycle of a clearing handshake
++  task automatic test_status_clear();
++    int steps;
++    int first_state;
++    start_up();
++    hist_ready_percent = 100;
++    acq_gap_percent = 0;
++    counts_followed = 1;
++
++    // With no packet in flight the last reading makes the sum exact
++    sweep_status_loads();
++    wait_counted();
++    check_followed(IR_STATUS_CLEAR);
++    $display("%0.3f ns: STATUS_CLEAR readings add up to the %0d/%0d/%0d counted packets", now_ns(),
++             cleared_total[KIND_CONFIG], cleared_total[KIND_WAVEFORM], cleared_total[KIND_DISCARD]);
++
++    // From one core cycle before Update-IR to six after it, and one to four jtag_tck cycles after it.
++    // rst_n alone starts from twelve core cycles before, so that Update-IR falls inside the reset.
++    // The start states of toggle and qualifier take turns, and jtag_trst_n alone before Update-IR
++    // sees all four.
++    steps = 0;
++    first_state = $urandom_range(3);
++    for (int cycle = -12; cycle <= 10; cycle++)
++      for (int resets = 1; resets <= 3; resets++) begin
++        bit core;
++        bit test;
++        real offset_ns;
++        core = resets[0];
++        test = resets[1];
++        if (cycle < -1 && test)
++          continue;
++        repeat ((cycle == -1 && !core) ? 4 : 1) begin
++          if (cycle <= 6)
++            offset_ns = (cycle + 0.1 + $urandom_range(80) / 100.0) * clk_period_ns;
++          else
++            offset_ns = (cycle - 6) * TCK_PERIOD_NS + $urandom_range(80) / 100.0 * clk_period_ns;
++          reset_in_clear(core, test, offset_ns, (first_state + steps) % 4);
++          steps++;
++        end
++      end
++    $display("%0.3f ns: %0d resets in a clearing handshake", now_ns(), steps);
++
++    wait_counted();
++    check_followed(IR_STATUS_CLEAR);
++    counts_followed = 0;
 +    finish_pass();
 +  endtask
 +
    // Watchdog
    task automatic watchdog();
      #(watchdog_ns * 1ns);
-@@ -1549,6 +1885,12 @@
+@@ -1549,6 +1959,7 @@
        "self_test": test_self_test();
        "self_test_reset": test_self_test_reset();
        "saturation": test_saturation();
-+      "status_clear_edges": test_status_clear_edges();
-+      "status_clear_saturation": test_status_clear_saturation();
-+      "status_mixed": test_status_mixed();
-+      "status_reset_core": test_status_reset(1, 0);
-+      "status_reset_test": test_status_reset(0, 1);
-+      "status_reset_both": test_status_reset(1, 1);
++      "status_clear": test_status_clear();
        default: fail_now($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -1613,6 +1955,17 @@
+@@ -1613,6 +2024,13 @@
      tap_negedge_time = 0;
      tap_capture_time = 0;
      tap_update_time = 0;
-+    ir_loading = IR_IDCODE;
-+    request_level = 0;
-+    clear_expected = 0;
-+    clear_pending = 0;
-+    clear_free = 0;
-+    status_levelled = 0;
-+    status_in_flight = 0;
-+    status_edges = 0;
-+    injected = '0;
-+    event_totals = '{default: 0};
-+    clear_read_totals = '{default: 0};
++    status_load_ns = 0.0;
++    instruction_loading = IR_IDCODE;
++    request_toggle = 0;
++    request_clears = 0;
++    counts_followed = 0;
++    counted_total = '{default: 0};
++    cleared_total = '{default: 0};
  
      clk = 1'b0;
      acq_clk = 1'b0;
