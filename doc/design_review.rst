@@ -169,8 +169,13 @@ design description (``build/eco1/src/designs/rasterizer.json``).
      - high
      - The snapshot is taken again at E+1, the edge at which the counters restart, and that one is
        read; the decision also needs the ``levelled`` flag, which the levelling snapshot never has.
-     - ``test=status_clear_edges`` (events of each kind at E, E+1 and E+2 in every pattern;
-       STATUS_CLEAR loaded before ``rst_n`` with events in the first cycles after it)
+     - ``test=status_clear`` (each kind of counted event placed at E, E+1 and E+2 from the bench's
+       clocks, a stream swept over a whole event period one core edge at a time, the STATUS_CLEAR
+       readings adding up to the events sent; STATUS_CLEAR loaded during ``rst_n`` with packets from
+       the first cycle after it). A levelling snapshot that clears is not observable at the ports,
+       since no counted event reaches the counters in the first edges after ``rst_n``: the run
+       exercises the case, and the equivalence proof holds the netlist to the RTL's ``levelled``
+       gate.
    * - E2
      - The ECO steps leave no site for new cells, new cells unconnected to the supplies, repaired
        nets unrouted and new nets without parasitics.
@@ -192,10 +197,12 @@ design description (``build/eco1/src/designs/rasterizer.json``).
      - low
      - The rule holds for intervals of at most 65,535 events of one kind, and 65,535 reads as at
        least that many (:doc:`interface`).
-     - ``test=status_clear_saturation`` (all three counters saturated in one interval, then cleared)
+     - ``test=saturation`` (a count driven past 65,535 within one interval, read as 65,535 by
+       STATUS and STATUS_CLEAR, and the next interval counted exactly)
    * - E5
      - A host that adds STATUS and STATUS_CLEAR readings counts an event twice.
      - low
      - STATUS_CLEAR snapshots partition the events; a STATUS snapshot gives the counts since the last
        clear.
-     - ``test=status_mixed`` (random STATUS and STATUS_CLEAR loads against the model)
+     - ``test=status_clear`` (STATUS loads among the STATUS_CLEAR loads of the swept stream, and
+       random ones after resets, against the model)

@@ -432,9 +432,9 @@ memory self-test over the test access port at each phase of traffic. The workloa
 time, which must be 8,192 cycles. The project's own scripts add a scan shift simulation through every
 chain, a four-state simulation in which no control output is unknown after reset, flat timing across
 both levels with skew and insertion delay, and the checks of utilization, SLVT share, channel widths,
-pin sides and IR drop per tile instance. The bench of release 1.2 adds runs with events at the
-edges of a clearing snapshot, counters saturated within one interval, mixed STATUS and STATUS_CLEAR
-loads against the model, and ``rst_n``, ``jtag_trst_n`` or both at minimum length in each core cycle
-of a clearing handshake, from random counts and with an access right after the reset. IDCODE and code
-1011 are read in ``test=reset_test``, which sign-off's gate-level check also runs on the ECO's
-netlist. The review findings and the test or run that covers each are in :doc:`design_review`.
+pin sides and IR drop per tile instance. The bench of release 1.2 adds one run, ``test=status_clear``:
+counted events placed at the edges of clearing snapshots and swept over a whole event period, mixed
+STATUS and STATUS_CLEAR loads, and ``rst_n``, ``jtag_trst_n`` or both at minimum length in each core
+and ``jtag_tck`` cycle of a clearing handshake, from random counts and with an access right after the
+reset. ``test=saturation`` clears after a count passes 65,535. IDCODE and code 1011 are read in
+``test=reset_test``, which sign-off's gate-level check also runs on the ECO's netlist. The review findings and the test or run that covers each are in :doc:`design_review`.
