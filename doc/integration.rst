@@ -22,8 +22,10 @@ before it loads 1011, and a host that adds STATUS readings must use STATUS_CLEAR
 alone (:doc:`interface`).
 
 The views of release 1.2 come from ``make handoff-eco1``, which takes the ECO's layout and its sign-off
-run (``build/signoff/rasterizer_eco1``) in place of release 1.1's. Their Liberty and LEF have the
-same pins as release 1.1's, and the timing at the ports moves by a few picoseconds at most.
+run (``build/signoff/rasterizer_eco1``) in place of release 1.1's. Their LEF is release 1.1's, byte for
+byte, and their Liberty has the same pins and arcs. Output delays move by less than 1 ps. Setup and
+hold constraints at some inputs move by up to 31 ps at SS (``scan_in[2]``) and 15 ps at FF
+(``acq_tdata[71]``), where the ECO's hold repair added delay cells (``runs/signoff-6.rst``).
 
 Views
 -----

@@ -112,11 +112,13 @@ def main():
     parser.add_argument("--signoff-report", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--judged", action="append", default=[], metavar="KEY=PATH",
                         help="a file the views come from, with the name under which sign-off hashed it")
+    parser.add_argument("--signed-off-gds", default=SIGNED_OFF_GDS,
+                        help="the GDS's name in the sign-off report")
     args = parser.parse_args()
 
     gds = os.path.join(args.handoff, "rasterizer.gds")
     failures = [failure for failure in (check_file(args.handoff, item) for item in EXPECTED) if failure]
-    failures += check_judged([f"{SIGNED_OFF_GDS}={gds}"] + args.judged, args.signoff_report)
+    failures += check_judged([f"{args.signed_off_gds}={gds}"] + args.judged, args.signoff_report)
     if not any(failure.startswith(("rasterizer.gds ", gds)) for failure in failures):
         try:
             failures += check_gds(args.handoff)

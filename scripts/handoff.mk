@@ -244,7 +244,7 @@ handoff: handoff-inputs
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) --output-sync=target handoff-maps \
 	  $(addprefix handoff-view-,$(HANDOFF_CORNERS)) handoff-saif-rasterizer handoff-saif-histogram_tile || status=1; \
 	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --signoff-report $(HANDOFF_TOP)/report.json \
-	  $(addprefix --judged ,$(HANDOFF_JUDGED)) || status=1; \
+	  --signed-off-gds $(patsubst $(BUILD)/%,build/%,$(HANDOFF_GDS)) $(addprefix --judged ,$(HANDOFF_JUDGED)) || status=1; \
 	exit $$status
 
 # Self-test: a copy of the hand-off with one view left out and one emptied must fail
