@@ -48,3 +48,11 @@ signoff-5-tile,2026-12-26,2f86b63,histogram_tile,sign-off,161.6,0.0,12.1,0,0,178
 signoff-5-top,2026-12-26,2f86b63,rasterizer,sign-off,54.5,0.0,3.5,0,0,34924,5515.9,make signoff on a clean clone: SIGNOFF PASS recorded; 382 hold cells; IR 0.80%; self-test IR 0.95%; power 94.1 mW; flat skew 80.5 ps; see runs/signoff-5.rst
 release-1.1-tile,2026-12-26,2f86b63,histogram_tile,release,161.6,0.0,12.1,0,0,17872,3065.3,signoff run --release: SIGNOFF PASS with lock and record (28 passed)
 release-1.1-top,2026-12-26,2f86b63,rasterizer,release,54.5,0.0,3.5,0,0,34924,5515.9,signoff run --release: SIGNOFF PASS with lock and record (30 passed)
+eco1-1,2026-12-26,02f784a,rasterizer,ECO 1 stage,52.1,0.0,8.2,,0,35160,,first whole ECO stage on release 1.1's final database: 63 cells of the change and 173 of repair; config_count[0] moved one row by repair_design; flow's extraction; see runs/eco1.rst
+eco1-2,2026-12-26,02f784a,rasterizer,ECO 1 stage,52.2,0.0,8.2,,0,35160,5532.9,release cells locked before repair: none moved or resized; 458 nets rerouted; byte-identical in a clean clone of 3781b14; see runs/eco1.rst
+eco1-3,2026-12-26,02f784a,rasterizer,sign-off without function,,,,,,35160,,equiv rtl crossings pass; frozen fails on an exception for fillers that sign-off does not count; see runs/eco1.rst
+eco1-4,2026-12-26,398d536,rasterizer,sign-off,43.5,0.0,7.5,0,0,35160,5532.9,every layout logic and timing check passes; design gatesim mutants power ir fail on a bench that reached inside the design in 17 runs; see runs/eco1.rst
+eco1-5,2026-12-26,7be2699,rasterizer,sign-off,43.5,0.0,7.5,0,0,35160,5532.9,whole run with --record on the ECO layout after the bench moved to the ports: SIGNOFF PASS 30 checks; see runs/eco1.rst
+signoff-6-tile,2026-12-26,7be2699,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,make signoff on a clean clone: SIGNOFF PASS with lock; layout equal to release 1.1; see runs/signoff-6.rst
+signoff-6-eco1,2026-12-26,7be2699,rasterizer,sign-off,43.5,0.0,7.5,0,0,35160,5532.9,make signoff on a clean clone: ECO 1 SIGNOFF PASS recorded (30 checks); 236 cells added; IR 0.80%; self-test IR 0.95%; power 94.1 mW; flat skew 80.5 ps; see runs/signoff-6.rst
+release-1.2-tile,2026-12-26,7be2699,histogram_tile,release,161.6,0.0,12.1,0,0,17872,3065.3,signoff run --release: SIGNOFF PASS with lock and record (28 passed)

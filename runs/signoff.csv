@@ -26,3 +26,17 @@ rasterizer,setup_slack_ns,0.054514
 rasterizer,synth_cells,20313
 rasterizer,timed_endpoints,54677
 rasterizer,wire_length_um,613725
+rasterizer_eco1,bench_batch_cycles,8192
+rasterizer_eco1,cell_area_um2,5532.86
+rasterizer_eco1,core_area_um2,156007
+rasterizer_eco1,die_area_um2,159487
+rasterizer_eco1,excepted_endpoints,2974
+rasterizer_eco1,exceptions,16
+rasterizer_eco1,hold_slack_ns,0.007475
+rasterizer_eco1,max_delays_ns,0.9
+rasterizer_eco1,period_ns,0.941176
+rasterizer_eco1,power_mw,94.1419
+rasterizer_eco1,setup_slack_ns,0.043548
+rasterizer_eco1,synth_cells,20345
+rasterizer_eco1,timed_endpoints,54695
+rasterizer_eco1,wire_length_um,614429
