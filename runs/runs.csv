@@ -56,3 +56,4 @@ eco1-5,2026-12-26,7be2699,rasterizer,sign-off,43.5,0.0,7.5,0,0,35160,5532.9,whol
 signoff-6-tile,2026-12-26,7be2699,histogram_tile,sign-off,161.6,0.0,12.1,0,0,17872,3065.3,make signoff on a clean clone: SIGNOFF PASS with lock; layout equal to release 1.1; see runs/signoff-6.rst
 signoff-6-eco1,2026-12-26,7be2699,rasterizer,sign-off,43.5,0.0,7.5,0,0,35160,5532.9,make signoff on a clean clone: ECO 1 SIGNOFF PASS recorded (30 checks); 236 cells added; IR 0.80%; self-test IR 0.95%; power 94.1 mW; flat skew 80.5 ps; see runs/signoff-6.rst
 release-1.2-tile,2026-12-26,7be2699,histogram_tile,release,161.6,0.0,12.1,0,0,17872,3065.3,signoff run --release: SIGNOFF PASS with lock and record (28 passed)
+release-1.2-eco1,2026-12-26,7be2699,rasterizer,release,43.5,0.0,7.5,0,0,35160,5532.9,signoff run --release on ECO 1's configuration: SIGNOFF PASS with lock and record (31 passed)

@@ -84,5 +84,5 @@ Release runs in the working tree, on the same layouts:
 .. code-block:: text
 
    SIGNOFF PASS histogram_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   @ECO_RELEASE@
+   SIGNOFF PASS rasterizer_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
