@@ -14,6 +14,7 @@ set stage_checks {
   place_detail {clocked timed power_grid placement}
   cts {clocked timed power_grid placement}
   route {clocked timed power_grid placement routed}
+  vt_swap {clocked timed power_grid placement routed}
   eco {clocked timed power_grid placement routed}
   eco_fast {clocked timed power_grid placement routed}
   finish {clocked timed power_grid placement routed}

@@ -22,13 +22,7 @@ SYNTH_EFFORT ?= medium
 # timed at both corners.
 # DRT-9890 names the technology LEF's density windows on M5 and Pad, which no
 # routing step holds; the design rule check of the GDS judges density.
-# STA-3192 comes in the functional ECO, which reads sign-off's parasitics: a
-# net that gains a pin there is timed on an estimate until it is routed and
-# extracted again at the end of the stage.
-PNR = $(PNR_EXE) --no-guess --allow STA-3792,STA-3793,STA-1122,DRT-9890,STA-3192 -exit
+PNR = $(PNR_EXE) --no-guess --allow STA-3792,STA-3793,STA-1122,DRT-9890 -exit
 
 # Sourced by every layout stage once its inputs are read
 PNR_STAGE_HOOK = tools/pnr_stage.tcl
-
-# Hook of the functional ECO stage (flow/eco1.mk)
-PNR_ECO_STAGE_HOOK = tools/pnr_eco_stage.tcl
