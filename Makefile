@@ -12,7 +12,6 @@ SIGNOFF_FLAGS ?=
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
--include scripts/eco1_checks.mk
 -include tools/eqcheck.mk
 
 LEVELS_TOP_LAST := histogram_tile rasterizer
@@ -27,7 +26,6 @@ help:
 	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
 	@echo "make handoff    the hand-off views in build/handoff"
 	@echo "make checks checks-vt xcheck scan-shift flat-timing ir-instances equiv   the own checks"
-	@echo "make eco1-checks the own checks on the layout of ECO 1 and its sign-off run (ECO1_OUT)"
 	@echo "make hold-cells the top's hold cells by the endpoint that each serves"
 
 # CI runs in two lanes at fixed thread counts. The top's sign-off groups, whose
@@ -36,7 +34,7 @@ help:
 CI_TOP_JOBS ?= 8
 CI_JOBS ?= 4
 
-.PHONY: ci-function-histogram_tile ci-function-rasterizer ci-function-eco1 ci-layout
+.PHONY: ci-function-histogram_tile ci-function-rasterizer ci-layout
 
 ci:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target THREADS=$(CI_JOBS) SIGNOFF_JOBS=$(CI_JOBS) \
@@ -56,12 +54,7 @@ ci-function-rasterizer:
 	signoff run signoff/rasterizer.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) \
 	  --out $(BUILD)/signoff/ci_rasterizer
 
-ci-layout: ci-function-histogram_tile ci-function-eco1 place equiv ci-early checks checks-selftest equiv-selftest
-
-# ECO 1's lock, design description and bench, on the patched copy of the sources
-ci-function-eco1: eco1-src
-	signoff run signoff/rasterizer_eco1.toml --only lock,design,bench -j $(CI_JOBS) \
-	  --out $(BUILD)/signoff/ci_eco1
+ci-layout: ci-function-histogram_tile place equiv ci-early checks checks-selftest equiv-selftest
 
 # The own checks read the placed levels, and the threshold check the routed ones
 checks checks-selftest: | place
@@ -74,35 +67,31 @@ ci-early: place views
 	    --out $(BUILD)/signoff/early_$$level || exit 1; \
 	done
 
-# Whole sign-off of the tile and of ECO 1 on release 1.1's routed top, the
-# ECO's power and IR drop during the self-test, then the own checks of both
-# levels, those of the ECO's layout, and the release top's hold cell
-# classification with its self-test. Release 1.1's top is the ECO's start and
-# keeps its own record (runs/signoff-5.rst). The tile's sign-off runs beside
-# the ECO's start extraction and stage.
-.PHONY: signoff-tile signoff-eco1 signoff-eco1-self-test signoff-checks
+# Whole sign-off of both levels side by side (the top reads the tile's views,
+# not its sign-off), then the top's power and IR drop during the self-test
+# beside the own checks of both levels and the top's hold cell classification
+.PHONY: signoff-tile signoff-top signoff-self-test signoff-checks
 
 signoff: layout views
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-eco1-self-test signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-self-test signoff-checks || status=1; \
 	exit $$status
 
 signoff-tile: layout views
 	signoff run signoff/histogram_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/histogram_tile
 
-signoff-eco1: eco1
-	signoff run signoff/rasterizer_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/rasterizer_eco1
+signoff-top: layout views
+	signoff run signoff/rasterizer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/rasterizer
 
-signoff-eco1-self-test: eco1
-	signoff run signoff/rasterizer_eco1_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/rasterizer_eco1_self_test
+signoff-self-test: layout views
+	signoff run signoff/rasterizer_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/rasterizer_self_test
 
 signoff-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory checks checks-vt || status=1; \
-	$(MAKE) --no-print-directory eco1-checks eco1-checks-selftest || status=1; \
+	$(MAKE) --no-print-directory checks checks-vt xcheck scan-shift flat-timing ir-instances || status=1; \
 	$(MAKE) --no-print-directory hold-cells hold-cells-selftest || status=1; \
 	exit $$status

@@ -76,7 +76,8 @@
       "+test=clear",
       "+test=self_test",
       "+test=self_test_reset",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=status_clear"
     ]
   },
   "spec": "doc/specification.rst",

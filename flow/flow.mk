@@ -209,5 +209,3 @@ try:
 	  || { tail -20 $(TRY_LOG); exit 1; }
 TRY_LOG ?= $(BUILD)/try/$(notdir $(basename $(TRY_SCRIPT))).log
 
-# ECO 1 on release 1.1, on the rules above
-include flow/eco1.mk

@@ -3,6 +3,8 @@
 // asynchronously on jtag_trst_n, so they hold a known value even while jtag_tck is stopped.
 // Capture and shift act on the rising edge of jtag_tck, updates and TDO on the falling edge.
 // All data registers share one shift register, whose length follows the instruction.
+// STATUS and STATUS_CLEAR both ask the core for a snapshot by a toggle of status_request; beside
+// it, status_clear tells the core whether the snapshot also restarts the counters.
 module jtag_tap
   import rasterizer_pkg::*;
 (
@@ -16,6 +18,7 @@ module jtag_tap
   input  logic                            mbist_done,
   input  logic [MACROS-1:0]               mbist_fail,
   output logic                            status_request,
+  output logic                            status_clear,
   input  logic                            status_acknowledge,
   input  logic [3*STATUS_COUNT_WIDTH-1:0] status_snapshot
 );
@@ -44,9 +47,10 @@ module jtag_tap
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
   localparam logic [3:0] STATUS = 4'b1010;
+  localparam logic [3:0] STATUS_CLEAR = 4'b1011;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h05241001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h15241001;
   localparam int IDCODE_LENGTH = 32;
   localparam int MBIST_STATUS_LENGTH = 2 + MACROS;
   localparam int STATUS_LENGTH = 1 + 3 * STATUS_COUNT_WIDTH;
@@ -114,12 +118,22 @@ module jtag_tap
     end
   end
 
-  // Every load of STATUS asks the core for a fresh snapshot
+  // Every load of STATUS or STATUS_CLEAR asks the core for a fresh snapshot. The clear
+  // qualifier changes with the toggle and is read by the core only once the synchronized
+  // toggle differs from the acknowledge, two core cycles or more later (bundled data).
   always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       status_request <= 1'b0;
-    end else if (state == UPDATE_IR && instruction_shift == STATUS) begin
+    end else if (state == UPDATE_IR && (instruction_shift == STATUS || instruction_shift == STATUS_CLEAR)) begin
       status_request <= !status_request;
+    end
+  end
+
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      status_clear <= 1'b0;
+    end else if (state == UPDATE_IR && (instruction_shift == STATUS || instruction_shift == STATUS_CLEAR)) begin
+      status_clear <= instruction_shift == STATUS_CLEAR;
     end
   end
 
@@ -161,7 +175,7 @@ module jtag_tap
         data_capture[1] = done_sync;
         data_capture[MBIST_STATUS_LENGTH-1:2] = done_sync ? mbist_fail : '0;
       end
-      STATUS: begin
+      STATUS, STATUS_CLEAR: begin
         data_capture[0] = status_valid;
         data_capture[STATUS_LENGTH-1:1] = status_valid ? status_snapshot : '0;
       end
@@ -180,7 +194,7 @@ module jtag_tap
       MBIST_STATUS: begin
         data_shift_next[MBIST_STATUS_LENGTH-1] = jtag_tdi;
       end
-      STATUS: begin
+      STATUS, STATUS_CLEAR: begin
       end
       default: begin
         data_shift_next[0] = jtag_tdi;

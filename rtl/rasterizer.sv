@@ -107,6 +107,7 @@ module rasterizer
   logic [1:0]                        mbist_expect;
   logic [MACROS-1:0]                 mbist_fail;
   logic                              status_request;
+  logic                              status_clear;
   logic                              status_acknowledge;
   logic [3*STATUS_COUNT_WIDTH-1:0]   status_snapshot;
 
@@ -413,6 +414,7 @@ module rasterizer
     .waveform_dropped(waveform_dropped),
     .half_discarded(half_discarded),
     .status_request(status_request),
+    .status_clear(status_clear),
     .status_snapshot(status_snapshot),
     .status_acknowledge(status_acknowledge)
   );
@@ -428,6 +430,7 @@ module rasterizer
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
     .status_request(status_request),
+    .status_clear(status_clear),
     .status_acknowledge(status_acknowledge),
     .status_snapshot(status_snapshot)
   );

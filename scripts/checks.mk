@@ -161,10 +161,15 @@ checks-selftest-vt:
 # Four-state run: the output FIFO level without its reset
 checks-selftest-xcheck:
 	@mkdir -p $(CHECKS_SELFTEST)
-	@sed -f tests/cases/xcheck_unreset_fifo.sed rtl/drain_merge.sv > $(CHECKS_SELFTEST)/drain_merge.sv; \
+	@status=0; \
+	sed -f tests/cases/xcheck_unreset_fifo.sed rtl/drain_merge.sv > $(CHECKS_SELFTEST)/drain_merge.sv; \
 	scripts/expect_failure xcheck_unreset $(CHECKS_SELFTEST)/xcheck_unreset.log 'hist_tvalid unknown after reset' -- \
 	  env XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck rtl --name unreset --out $(CHECKS_SELFTEST)/xcheck \
-	  --replace rtl/drain_merge.sv=$(CHECKS_SELFTEST)/drain_merge.sv
+	  --replace rtl/drain_merge.sv=$(CHECKS_SELFTEST)/drain_merge.sv || status=1; \
+	scripts/expect_failure xcheck_old_idcode $(CHECKS_SELFTEST)/xcheck_old_idcode.log 'read IDCODE 15241001' -- \
+	  env XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck rtl --name old_idcode --out $(CHECKS_SELFTEST)/xcheck \
+	  --idcode 05241001 || status=1; \
+	exit $$status
 
 # Scan shift: two chains of the tile swap their tails
 checks-selftest-scan:

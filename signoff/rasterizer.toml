@@ -138,9 +138,15 @@ to = ["u_jtag_tap.data_shift"]
 reason = "held data: the fail flags are captured only while the synchronized done is high, and the snapshot only when the synchronized acknowledge equals the request"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap.status_clear"]
+to = ["u_status_counters.clear_decision"]
+reason = "the clear qualifier changes with the request toggle and is read only in the cycle in which the synchronized request first differs from the acknowledge, two core cycles or more later"
+
+[[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
-to = ["u_jtag_tap.instruction", "u_jtag_tap.start", "u_jtag_tap.state", "u_jtag_tap.status_request", "u_jtag_tap.tdo"]
+to = ["u_jtag_tap.instruction", "u_jtag_tap.start", "u_jtag_tap.state", "u_jtag_tap.status_clear", "u_jtag_tap.status_request", "u_jtag_tap.tdo"]
 reason = "IEEE 1149.1 asynchronous clear of the test access port; TMS is held high around its release, so the controller stays in Test-Logic-Reset"
 
 [[crossing]]

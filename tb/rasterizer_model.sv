@@ -26,6 +26,12 @@ package rasterizer_model_pkg;
   // Open outcomes the scoreboard follows at once before it gives up
   localparam int OUTCOME_LIMIT = 96;
 
+  // Status counters, in the order of the STATUS register
+  localparam int STATUS_KINDS = 3;
+  localparam int KIND_CONFIG = 0;
+  localparam int KIND_WAVEFORM = 1;
+  localparam int KIND_DISCARD = 2;
+
   typedef logic [SAMPLES_PER_WAVEFORM*SAMPLE_WIDTH-1:0] waveform_t;
 
   typedef struct packed {
@@ -275,6 +281,14 @@ package rasterizer_model_pkg;
       foreach (history[i])
         hash = mix(hash, history[i].state_signature());
       return hash;
+    endfunction
+
+    function int status_count(int kind);
+      case (kind)
+        KIND_CONFIG: return config_dropped;
+        KIND_WAVEFORM: return waveform_dropped;
+        default: return batches_discarded;
+      endcase
     endfunction
 
     function void count_discard();
@@ -652,6 +666,30 @@ package rasterizer_model_pkg;
         return 0;
       end
       outcomes = result;
+      return 1;
+    endfunction
+
+    // After a STATUS_CLEAR read with no packet in flight every account counts from zero. The history
+    // goes too, because no rewind may reach back across the clear.
+    function void counts_cleared();
+      foreach (outcomes[i]) begin
+        outcomes[i].config_dropped = 0;
+        outcomes[i].waveform_dropped = 0;
+        outcomes[i].batches_discarded = 0;
+        outcomes[i].history.delete();
+        outcomes[i].history_packets.delete();
+      end
+      remove_duplicates();
+    endfunction
+
+    // The counts, when every open account agrees on them
+    function bit agreed_counts(output int counts[STATUS_KINDS]);
+      for (int kind = 0; kind < STATUS_KINDS; kind++)
+        counts[kind] = outcomes[0].status_count(kind);
+      foreach (outcomes[i])
+        for (int kind = 0; kind < STATUS_KINDS; kind++)
+          if (outcomes[i].status_count(kind) != counts[kind])
+            return 0;
       return 1;
     endfunction
 

@@ -4,12 +4,13 @@
 module jtag_tap_tb;
   import rasterizer_pkg::*;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h05241001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h15241001;
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] BYPASS = 4'b1111;
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
   localparam logic [3:0] STATUS = 4'b1010;
+  localparam logic [3:0] STATUS_CLEAR = 4'b1011;
   localparam int STATUS_LENGTH = 1 + 3 * STATUS_COUNT_WIDTH;
   localparam int MBIST_STATUS_LENGTH = 2 + MACROS;
   localparam int MAX_BITS = 128;
@@ -24,6 +25,7 @@ module jtag_tap_tb;
   logic                            mbist_done = 1'b0;
   logic [MACROS-1:0]               mbist_fail = '0;
   logic                            status_request;
+  logic                            status_clear;
   logic                            status_acknowledge = 1'b0;
   logic [3*STATUS_COUNT_WIDTH-1:0] status_snapshot = '0;
 
@@ -171,6 +173,42 @@ module jtag_tap_tb;
     status_acknowledge = request_copy;
   end
 
+  // status_clear must be settled when the request toggles and may change only with it, apart
+  // from jtag_trst_n, because the core reads it once the synchronized toggle arrives
+  bit expected_clear = 1'b0;
+  realtime request_change = -1.0;
+
+  always @(status_request) begin
+    request_change = $realtime;
+    #0.01;
+    if (jtag_trst_n && status_clear !== expected_clear) begin
+      $error("status_clear %b with the request, expected %b", status_clear, expected_clear);
+      errors = errors + 1;
+    end
+  end
+
+  always @(status_clear) begin
+    realtime clear_change;
+    clear_change = $realtime;
+    #0.01;
+    if (jtag_trst_n && request_change != clear_change) begin
+      $error("status_clear changed to %b without a request", status_clear);
+      errors = errors + 1;
+    end
+  end
+
+  // A load of STATUS or STATUS_CLEAR toggles the request and sets status_clear
+  task automatic load_status(input logic [3:0] code, inout int toggles);
+    expected_clear = code == STATUS_CLEAR;
+    load_instruction(code);
+    toggles = toggles + 1;
+    if (status_request !== 1'(toggles) || status_clear !== expected_clear) begin
+      $error("after loading %b: request %b clear %b, expected %b %b", code, status_request, status_clear,
+             1'(toggles), expected_clear);
+      errors = errors + 1;
+    end
+  endtask
+
   initial begin
     int seed;
     int toggles;
@@ -186,8 +224,9 @@ module jtag_tap_tb;
     #1;
     jtag_trst_n = 1'b0;
     #19;
-    if (jtag_tdo !== 1'b0 || mbist_start !== 1'b0 || status_request !== 1'b0) begin
-      $error("trst with tck stopped: tdo %b start %b request %b", jtag_tdo, mbist_start, status_request);
+    if (jtag_tdo !== 1'b0 || mbist_start !== 1'b0 || status_request !== 1'b0 || status_clear !== 1'b0) begin
+      $error("trst with tck stopped: tdo %b start %b request %b clear %b", jtag_tdo, mbist_start, status_request,
+             status_clear);
       errors = errors + 1;
     end
     jtag_trst_n = 1'b1;
@@ -203,7 +242,8 @@ module jtag_tap_tb;
     load_instruction(BYPASS);
     check_register("BYPASS", 1, '0);
     for (int code = 0; code < 16; code++) begin
-      if (code != IDCODE && code != MBIST_CTRL && code != MBIST_STATUS && code != STATUS) begin
+      if (code != IDCODE && code != MBIST_CTRL && code != MBIST_STATUS && code != STATUS
+          && code != STATUS_CLEAR) begin
         load_instruction(4'(code));
         check_register($sformatf("code %b", 4'(code)), 1, '0);
       end
@@ -258,20 +298,18 @@ module jtag_tap_tb;
     end
     check_register("MBIST_STATUS idle", MBIST_STATUS_LENGTH, '0);
 
-    // STATUS: each load of the instruction requests a snapshot
+    // STATUS: each load of the instruction requests a snapshot, with status_clear low
     toggles = 0;
     answer_delay = 30.0;
     next_snapshot = {$urandom, $urandom};
-    load_instruction(STATUS);
-    toggles = toggles + 1;
+    load_status(STATUS, toggles);
     repeat (4) begin
       step(1'b0);
     end
     check_register("STATUS answered", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
     answer_delay = 2000.0;
     next_snapshot = {$urandom, $urandom};
-    load_instruction(STATUS);
-    toggles = toggles + 1;
+    load_status(STATUS, toggles);
     check_register("STATUS pending", STATUS_LENGTH, '0);
     #2100;
     step(1'b0);
@@ -286,13 +324,49 @@ module jtag_tap_tb;
       errors = errors + 1;
     end
 
+    // STATUS_CLEAR: the same register as STATUS, requested with status_clear high
+    next_snapshot = {$urandom, $urandom};
+    load_status(STATUS_CLEAR, toggles);
+    repeat (4) begin
+      step(1'b0);
+    end
+    check_register("STATUS_CLEAR answered", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
+    check_register("STATUS_CLEAR with a pause", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}), 21);
+    answer_delay = 2000.0;
+    next_snapshot = {$urandom, $urandom};
+    load_status(STATUS_CLEAR, toggles);
+    check_register("STATUS_CLEAR pending", STATUS_LENGTH, '0);
+    #2100;
+    step(1'b0);
+    step(1'b0);
+    step(1'b0);
+    check_register("STATUS_CLEAR late answer", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
+    answer_delay = 30.0;
+
+    // STATUS after STATUS_CLEAR brings status_clear low again
+    next_snapshot = {$urandom, $urandom};
+    load_status(STATUS, toggles);
+    repeat (4) begin
+      step(1'b0);
+    end
+    check_register("STATUS after STATUS_CLEAR", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
+    next_snapshot = {$urandom, $urandom};
+    load_status(STATUS_CLEAR, toggles);
+    repeat (4) begin
+      step(1'b0);
+    end
+    check_register("STATUS_CLEAR after STATUS", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
+
     // trst in the middle of a shift clears the TAP at once
     load_instruction(MBIST_CTRL);
     scan(1'b0, 1, MAX_BITS'(1), data_out);
-    load_instruction(STATUS);
+    if (status_request) begin
+      load_status(STATUS, toggles);
+    end
+    load_status(STATUS_CLEAR, toggles);
     load_instruction(IDCODE);
-    if (mbist_start !== 1'b1 || status_request !== 1'b1) begin
-      $error("before trst: start %b request %b", mbist_start, status_request);
+    if (mbist_start !== 1'b1 || status_request !== 1'b1 || status_clear !== 1'b1) begin
+      $error("before trst: start %b request %b clear %b", mbist_start, status_request, status_clear);
       errors = errors + 1;
     end
     step(1'b1);
@@ -306,8 +380,9 @@ module jtag_tap_tb;
     #1;
     jtag_trst_n = 1'b0;
     #1;
-    if (jtag_tdo !== 1'b0 || mbist_start !== 1'b0 || status_request !== 1'b0) begin
-      $error("trst mid-shift: tdo %b start %b request %b", jtag_tdo, mbist_start, status_request);
+    if (jtag_tdo !== 1'b0 || mbist_start !== 1'b0 || status_request !== 1'b0 || status_clear !== 1'b0) begin
+      $error("trst mid-shift: tdo %b start %b request %b clear %b", jtag_tdo, mbist_start, status_request,
+             status_clear);
       errors = errors + 1;
     end
     #20;

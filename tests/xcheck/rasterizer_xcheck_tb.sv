@@ -12,7 +12,7 @@ module rasterizer_xcheck_tb;
   localparam int IDLE_CYCLES = 400;
   localparam int TRAFFIC_CYCLES = 600;
   localparam int BATCH_LENGTH = 2;
-  localparam logic [31:0] IDCODE_VALUE = 32'h05241001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h15241001;
 
   logic clk = 1'b0;
   logic acq_clk = 1'b0;
