@@ -26,7 +26,7 @@ adjacent columns and the column after them, so nine samples in all. The broadcas
 offset and sends sample pairs to eight histogram tiles: tile t gets columns 8g+t and 8g+t+1 of column
 group g. A tile turns the pair into a span of bins and adds one to every bin of the span. Once a
 column group has seen every waveform of the batch, its counts move to a shadow register in the tile and
-drain out one bin per cycle while the next group accumulates. The drain merge puts the eight drained
+are read out one bin per cycle while the next group accumulates. The drain merge puts the eight drained
 counts side by side into one output beat.
 
 Sizing
@@ -203,9 +203,29 @@ next group's first read restarts the counters. No end-of-batch marker is needed,
 waits for a later batch to leave the counters. Counters and shadow need no reset, because a first read
 always comes before any use of them.
 
-The shadow shifts one bin a cycle towards ``drain_count``. A load may happen on the same edge on which
-the previous group's last bin moves to ``drain_count``: the load wins for the shadow, and
-``drain_count`` takes the old bin. Back-to-back groups therefore need no gap cycle.
+The shadow holds its counts until the next load and never shifts. A bin index (BIN_WIDTH bits)
+restarts at 0 with each load and steps once for each registered advance, and ``drain_count`` is
+registered from a BINS-to-1 read multiplexer over the shadow, selected by the index. Bin 0 therefore
+leaves at the first advance after a load, bin 1 at the second, and so on. A load may happen on the same
+edge on which the previous group's last bin moves to ``drain_count``: the shadow loads, the index
+restarts, and ``drain_count`` takes the old bin from the old shadow. Back-to-back groups therefore need
+no gap cycle. Like the shadow, the index has no reset and is set only by a load, so a reset in the
+middle of a drain leaves the drain where it was, and the remaining bins follow once advances resume.
+
+The drain stages of a tile are these, for an advance that the drain controller registers at edge e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - e+1
+     - Advance register (``advance_q``)
+   * - e+2
+     - ``drain_count`` takes the shadow's bin at the index, and the index steps
+
+The top index bit selects at the multiplexer's first level and bit 0 at its last, so that the select
+nets with the most loads change least often. Synthesis may restructure the multiplexer.
 
 Drain interlock
 ---------------
@@ -296,7 +316,8 @@ the functional clock ports. Every clock gate is a ``clock_gate`` around ICGx1_AS
 enable on ``scan_en``, so shift opens every gate.
 
 A tile gates its counters in groups of four bins (enable: valid and first, or valid and any hit of the
-group), its shadow (enable: valid and last, or an advance) and its pipeline (enable: valid). The top gates
+group), its shadow in groups of sixteen bins (enable: valid and last at the counter stage, so the
+gates open once a group) and its pipeline (enable: valid). The top gates
 each macro, the local read registers, MBIST and the output FIFO.
 
 The memory self-test runs March C- with a solid and a checkerboard background on all 16 macros at the

@@ -2,7 +2,7 @@
 // Each valid waveform brings this column's sample and the next column's. We map both to bins,
 // decode the span between them into a hit vector and add one to every bin of the span. The
 // waveform flagged last of a column group also copies the counts into the shadow register,
-// which then shifts out one bin per drain_advance while the next group counts.
+// which holds them while a bin index walks a read multiplexer over it, one bin per drain_advance.
 module histogram_tile
   import rasterizer_pkg::*;
 (
@@ -143,7 +143,6 @@ module histogram_tile
   // Drain control
   logic advance_q;
   logic load;
-  logic shadow_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,10 +153,9 @@ module histogram_tile
   end
 
   assign load = hit_valid & hit_last;
-  assign shadow_enable = load | advance_q;
 
-  // Counters and shadow, four bins a slice
-  logic [COUNT_WIDTH-1:0] shadow_chain [BINS];
+  // Counters, four bins a slice
+  logic [COUNT_WIDTH-1:0] count_next [BINS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : slice
     localparam int FIRST_BIN = group * GROUP_BINS;
@@ -165,7 +163,6 @@ module histogram_tile
 
     logic count_enable;
     logic count_clk;
-    logic shadow_clk;
 
     assign count_enable = hit_valid & (hit_first | (|hit[FIRST_BIN +: SIZE]));
 
@@ -176,46 +173,92 @@ module histogram_tile
       .gated_clk(count_clk)
     );
 
+    for (genvar lane = 0; lane < SIZE; lane++) begin : bin
+      localparam int INDEX = FIRST_BIN + lane;
+
+      logic [COUNT_WIDTH-1:0] count;
+
+      assign count_next[INDEX] = (hit_first ? '0 : count) + COUNT_WIDTH'(hit[INDEX]);
+
+      always_ff @(posedge count_clk) begin
+        count <= count_next[INDEX];
+      end
+    end
+  end
+
+  // Shadow, sixteen bins a clock gate
+  // The shadow loads on load alone and never shifts, so its gates share one enable and open once
+  // a group.
+  localparam int SHADOW_GROUP_BINS = 16;
+  localparam int SHADOW_GROUPS = (BINS + SHADOW_GROUP_BINS - 1) / SHADOW_GROUP_BINS;
+  localparam int READ_BINS = 1 << BIN_WIDTH;
+
+  logic [COUNT_WIDTH-1:0] shadow [READ_BINS];
+
+  for (genvar group = 0; group < SHADOW_GROUPS; group++) begin : shadow_slice
+    localparam int FIRST_BIN = group * SHADOW_GROUP_BINS;
+    localparam int SIZE = (BINS - FIRST_BIN < SHADOW_GROUP_BINS) ? BINS - FIRST_BIN : SHADOW_GROUP_BINS;
+
+    logic shadow_clk;
+
     clock_gate u_shadow_gate (
       .clk(clk),
-      .enable(shadow_enable),
+      .enable(load),
       .test_enable(scan_en),
       .gated_clk(shadow_clk)
     );
 
     for (genvar lane = 0; lane < SIZE; lane++) begin : bin
-      localparam int INDEX = FIRST_BIN + lane;
+      logic [COUNT_WIDTH-1:0] value;
 
-      logic [COUNT_WIDTH-1:0] count;
-      logic [COUNT_WIDTH-1:0] count_next;
-      logic [COUNT_WIDTH-1:0] shadow;
-
-      assign count_next = (hit_first ? '0 : count) + COUNT_WIDTH'(hit[INDEX]);
-
-      always_ff @(posedge count_clk) begin
-        count <= count_next;
+      always_ff @(posedge shadow_clk) begin
+        value <= count_next[FIRST_BIN + lane];
       end
 
-      // The top bin takes its count at every shadow edge, since nothing shifts in above it and
-      // the drain never reads past BINS advances.
-      if (INDEX == BINS - 1) begin : top
-        always_ff @(posedge shadow_clk) begin
-          shadow <= count_next;
-        end
-      end else begin : shift
-        always_ff @(posedge shadow_clk) begin
-          shadow <= load ? count_next : shadow_chain[INDEX + 1];
-        end
-      end
+      assign shadow[FIRST_BIN + lane] = value;
+    end
+  end
 
-      assign shadow_chain[INDEX] = shadow;
+  for (genvar unused = BINS; unused < READ_BINS; unused++) begin : no_bin
+    assign shadow[unused] = '0;
+  end
+
+  // Bin index
+  // No reset: like the shadow it is set only by a load, so a reset in mid-drain leaves the drain
+  // where it was. A load on the edge of the previous group's last advance restarts it.
+  logic [BIN_WIDTH-1:0] drain_index;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      drain_index <= '0;
+    end else if (advance_q) begin
+      drain_index <= drain_index + 1'b1;
+    end
+  end
+
+  // Read multiplexer
+  // The top index bit selects at the first level and bit 0 at the last, so the wide select nets
+  // near the shadow toggle least often.
+  for (genvar level = 0; level < BIN_WIDTH; level++) begin : read_tree
+    localparam int WIDTH = READ_BINS >> (level + 1);
+
+    logic [COUNT_WIDTH-1:0] value [WIDTH];
+
+    for (genvar bin = 0; bin < WIDTH; bin++) begin : node
+      if (level == 0) begin : leaf
+        assign value[bin] = drain_index[BIN_WIDTH - 1] ? shadow[bin + WIDTH] : shadow[bin];
+      end else begin : inner
+        assign value[bin] = drain_index[BIN_WIDTH - 1 - level]
+            ? read_tree[level - 1].value[bin + WIDTH]
+            : read_tree[level - 1].value[bin];
+      end
     end
   end
 
   // Drain output
   always_ff @(posedge clk) begin
     if (advance_q) begin
-      drain_count <= shadow_chain[0];
+      drain_count <= read_tree[BIN_WIDTH - 1].value[0];
     end
   end
 

@@ -28,12 +28,21 @@ module histogram_tile_tb;
   int edge_number = 0;
   int advances_open = 0;
   int forced_until = -1;
-  int coincident_loads = 0;
-  int checked_bins = 0;
   int errors = 0;
+
+  // Coverage
+  int checked_bins = 0;
+  int coincident_loads = 0;
+  int stall_cycles = 0;
+  int mid_drain_resets = 0;
+  int tall_groups = 0;
+  bit stall_free_lengths [int];
+  bit stalled_lengths [int];
+  bit [COUNT_WIDTH-1:0] high_bits_seen [BINS];
 
   int bubble_percent = 0;
   int stall_percent = 0;
+  int full_percent = 0;
   int flag_noise = 1;
 
   bit model_advance_q = 1'b0;
@@ -86,6 +95,8 @@ module histogram_tile_tb;
         drain_advance = 1'b1;
         advances_open = advances_open - 1;
         checked_bins = checked_bins + 1;
+      end else begin
+        stall_cycles = stall_cycles + 1;
       end
     end
   endtask
@@ -101,28 +112,33 @@ module histogram_tile_tb;
   endtask
 
   task automatic pick_samples(output int this_sample, output int next_sample);
-    case ($urandom_range(5))
-      0: begin
-        this_sample = 0;
-        next_sample = 255;
-      end
-      1: begin
-        this_sample = 255;
-        next_sample = 0;
-      end
-      2: begin
-        this_sample = $urandom_range(255);
-        next_sample = this_sample;
-      end
-      3: begin
-        this_sample = $urandom_range(255);
-        next_sample = this_sample ^ (1 << $urandom_range(7));
-      end
-      default: begin
-        this_sample = $urandom_range(255);
-        next_sample = $urandom_range(255);
-      end
-    endcase
+    if ($urandom_range(99) < full_percent) begin
+      this_sample = $urandom_range(1) != 0 ? 255 : 0;
+      next_sample = 255 - this_sample;
+    end else begin
+      case ($urandom_range(5))
+        0: begin
+          this_sample = 0;
+          next_sample = 255;
+        end
+        1: begin
+          this_sample = 255;
+          next_sample = 0;
+        end
+        2: begin
+          this_sample = $urandom_range(255);
+          next_sample = this_sample;
+        end
+        3: begin
+          this_sample = $urandom_range(255);
+          next_sample = this_sample ^ (1 << $urandom_range(7));
+        end
+        default: begin
+          this_sample = $urandom_range(255);
+          next_sample = $urandom_range(255);
+        end
+      endcase
+    end
   endtask
 
   // One waveform; the last of a group waits until the shadow is free at its load edge
@@ -131,6 +147,7 @@ module histogram_tile_tb;
     int next_sample;
     int low;
     int high;
+    bit tall;
     while (bubble_percent > 0 && $urandom_range(99) < bubble_percent) begin
       bubble();
     end
@@ -165,14 +182,27 @@ module histogram_tile_tb;
       reference[bin] = reference[bin] + 1;
     end
     if (last) begin
+      tall = 1'b1;
       foreach (reference[bin]) begin
         expected_bins.push_back(reference[bin]);
+        if (bin >= BINS / 2) begin
+          high_bits_seen[bin] = high_bits_seen[bin] | COUNT_WIDTH'(reference[bin]);
+          tall = tall && reference[bin] >= 128;
+        end
+      end
+      if (tall) begin
+        tall_groups = tall_groups + 1;
       end
       load_edges.push_back(edge_number + 1 + 3);
     end
   endtask
 
   task automatic column_group(input int length);
+    if (stall_percent == 0) begin
+      stall_free_lengths[length] = 1'b1;
+    end else begin
+      stalled_lengths[length] = 1'b1;
+    end
     for (int index = 0; index < length; index++) begin
       waveform(index == 0, index == length - 1);
     end
@@ -187,12 +217,28 @@ module histogram_tile_tb;
     end
   endtask
 
-  // Reset with garbage on every input; no waveform or advance may be taken
-  task automatic reset_in_traffic();
+  // Reset in mid-drain, between groups
+  // Every input carries garbage and no waveform or advance may be taken during the reset. The model
+  // keeps the bins still owed, so a drain that restarts after the reset shows up as a wrong count.
+  task automatic reset_mid_drain();
+    int left;
     int cycles;
+    while (load_edges.size() > 0) begin
+      bubble();
+    end
+    left = $urandom_range(BINS - 2, 1);
+    while (advances_open > left) begin
+      bubble();
+    end
     cycles = $urandom_range(4, 1);
     @(negedge clk);
     rst_n = 1'b0;
+    if (advances_open > 0) begin
+      mid_drain_resets = mid_drain_resets + 1;
+    end else begin
+      $error("reset at edge %0d came after the drain had ended", edge_number + 1);
+      errors = errors + 1;
+    end
     drain_advance = 1'b1;
     column_valid = 1'b1;
     column_first = 1'b1;
@@ -215,11 +261,15 @@ module histogram_tile_tb;
   initial begin
     int seed;
     int length;
+    int required_lengths [3] = '{1, 200, 256};
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
     $display("histogram_tile_tb: BINS %0d, seed %0d", BINS, seed);
+    foreach (high_bits_seen[bin]) begin
+      high_bits_seen[bin] = '0;
+    end
 
     repeat (3) begin
       @(negedge clk);
@@ -233,9 +283,22 @@ module histogram_tile_tb;
     column_group(BINS);
     column_group(BINS);
     column_group(256);
+    column_group(200);
     column_group(256);
     column_group(2);
     column_group(1);
+    column_group(1);
+
+    // Tall groups: every bin at 256, then every bin at 128 or more
+    full_percent = 100;
+    column_group(256);
+    full_percent = 75;
+    column_group(256);
+    full_percent = 0;
+
+    // Reset part way through the drain of a long group
+    column_group(200);
+    reset_mid_drain();
     column_group(1);
     drain_out();
     if (coincident_loads < 2) begin
@@ -251,14 +314,13 @@ module histogram_tile_tb;
     column_group(256);
     column_group(2);
     column_group(1);
+    column_group(200);
     column_group(3);
+    full_percent = 80;
     column_group(256);
-
-    // Reset between groups while the shadow drains
-    while (load_edges.size() > 0) begin
-      bubble();
-    end
-    reset_in_traffic();
+    full_percent = 0;
+    column_group(256);
+    reset_mid_drain();
     column_group(5);
     drain_out();
 
@@ -272,7 +334,11 @@ module histogram_tile_tb;
         2: length = 256;
         default: length = $urandom_range(256, 1);
       endcase
+      full_percent = $urandom_range(3) == 0 ? $urandom_range(100) : 0;
       column_group(length);
+      if (length >= 16 && $urandom_range(3) == 0) begin
+        reset_mid_drain();
+      end
     end
     drain_out();
 
@@ -280,7 +346,36 @@ module histogram_tile_tb;
       $error("%0d bins never drained", expected_bins.size());
       errors = errors + 1;
     end
-    $display("histogram_tile_tb: %0d bins checked, %0d coincident loads", checked_bins, coincident_loads);
+
+    // Cases the checks above must have met
+    foreach (required_lengths[index]) begin
+      length = required_lengths[index];
+      if (!stall_free_lengths.exists(length) || !stalled_lengths.exists(length)) begin
+        $error("no group of length %0d both with and without drain stalls", length);
+        errors = errors + 1;
+      end
+    end
+    if (stall_cycles == 0) begin
+      $error("the drain never stalled");
+      errors = errors + 1;
+    end
+    if (mid_drain_resets < 2) begin
+      $error("only %0d resets landed in the middle of a drain", mid_drain_resets);
+      errors = errors + 1;
+    end
+    if (tall_groups < 2) begin
+      $error("only %0d groups took every high bin to 128 or more", tall_groups);
+      errors = errors + 1;
+    end
+    for (int bin = BINS / 2; bin < BINS; bin++) begin
+      if (high_bits_seen[bin] != '1) begin
+        $error("bin %0d never drained a count with bits %b set", bin, ~high_bits_seen[bin]);
+        errors = errors + 1;
+      end
+    end
+
+    $display("histogram_tile_tb: %0d bins, %0d coincident loads, %0d stalls, %0d mid-drain resets, %0d tall groups",
+      checked_bins, coincident_loads, stall_cycles, mid_drain_resets, tall_groups);
     if (errors == 0) begin
       $display("PASS histogram_tile_tb");
     end else begin
