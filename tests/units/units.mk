@@ -172,3 +172,10 @@ $(TOP_A_BUILD)/async_fifo/async_fifo_tb: $(UNITS_COMMON) $(TOP_A_LINK) tests/uni
 
 units-async_fifo: $(TOP_A_BUILD)/async_fifo/async_fifo_tb
 	$(call units_run,$<,$(<D),async_fifo_tb)
+
+# Mutants of the tile drain and of the STATUS_CLEAR units, each of which must fail
+# its unit bench (about 20 minutes; outside CI)
+.PHONY: units-mutants
+units-mutants:
+	UNITS_BUILD=$(UNITS_BUILD) tests/cases/tile_drain_mutants/run.sh
+	tests/cases/status_clear_mutants/units_on_mutants.sh $(UNITS_BUILD)/status_clear_mutants
