@@ -27,6 +27,7 @@ help:
 	@echo "make handoff    the hand-off views in build/handoff"
 	@echo "make checks checks-vt xcheck scan-shift flat-timing ir-instances equiv   the own checks"
 	@echo "make hold-cells the top's hold cells by the endpoint that each serves"
+	@echo "make slack-spread LEVEL=rasterizer SIGNOFF_DIR=DIR   endpoint slack, flow against sign-off"
 
 # CI runs in two lanes at fixed thread counts. The top's sign-off groups, whose
 # mutant runs take most of the time, run beside all the rest, which takes one

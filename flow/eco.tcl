@@ -55,13 +55,16 @@ foreach inst [$block getInsts] {
 
 # Repair on extracted wires. Slew is repaired with the test pins free, since
 # under case analysis their trees count as constant and keep the slew of their
-# loads unrepaired, and hold with scan_en free.
+# loads unrepaired, and hold with scan_en free. Setup is repaired after the
+# slew repair, whose buffers on long wires cost a spine path 78 ps once
+# (runs/power-1.rst).
 global_route -start_incremental
 if {$pass eq "full"} {
-  repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
+  unset_case_analysis [get_ports scan_en]
   repair_hold $env(ECO_HOLD_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
 } else {

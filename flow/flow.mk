@@ -58,7 +58,7 @@ layout_settings = PLATFORM_DIR='$(PLATFORM_DIR)' LEVEL='$(1)' BUILD_DIR='$(BUILD
   PIN_EDGES='$($(1)_PIN_EDGES)' CLOCK_PIN='$($(1)_CLOCK_PIN)' \
   PIN_LAYERS_HORIZONTAL='$($(1)_PIN_LAYERS_HORIZONTAL)' \
   PIN_LAYERS_VERTICAL='$($(1)_PIN_LAYERS_VERTICAL)' \
-  GRID_STRAPS='$($(1)_GRID_STRAPS)' GRID_PIN_LAYERS='$($(1)_GRID_PIN_LAYERS)' \
+  GRID_STRAPS='$($(1)_GRID_STRAPS)' GRID_TILE_STRAPS='$($(1)_GRID_TILE_STRAPS)' GRID_PIN_LAYERS='$($(1)_GRID_PIN_LAYERS)' \
   GRID_CONNECTS='$($(1)_GRID_CONNECTS)' BUMP_GRID='$($(1)_BUMP_GRID)' \
   MACRO_GRIDS='$($(1)_MACRO_GRIDS)' ARRANGEMENT='$($(1)_ARRANGEMENT)' \
   MACRO_HALO='$($(1)_MACRO_HALO)' PLACE_DENSITY='$($(1)_PLACE_DENSITY)' \
@@ -136,10 +136,15 @@ $(call layout_stage,$(1),route,flow/route.tcl,$(BUILD)/$(1)/8_cts.odb,$(BUILD)/$
 $(if $($(1)_ECO_HOLD_MARGIN),$(call layout_stage,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/9_route.odb,$(BUILD)/$(1)/10_eco.odb,flow/clock_report.tcl flow/clock_trim.tcl,$$(call late_settings,$(1)) \
   ECO_PASS=full ECO_OUTPUT='$(BUILD)/$(1)/10_eco.odb' ECO_SETUP_KEEP='$($(1)_ECO_SETUP_KEEP)' \
   ECO_SETUP_MARGIN='$($(1)_ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$($(1)_ECO_HOLD_MARGIN)'))
-$(if $($(1)_ECO_FAST_HOLD),$(call layout_stage,$(1),eco_fast,flow/eco.tcl,$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/11_eco_fast.odb,,$$(call late_settings,$(1)) \
+$(1)_REPAIRED := $(if $($(1)_ECO_HOLD_MARGIN),$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/9_route.odb)
+$(if $($(1)_SWAP_SETUP_MARGIN),$(call layout_stage,$(1),vt_swap,flow/vt_swap.tcl,$$($(1)_REPAIRED),$(BUILD)/$(1)/10_swap.odb,$(filter %.sdc,$($(1)_SWAP_MODES)),\
+  SWAP_MODES='$($(1)_SWAP_MODES)' SWAP_SETUP_MARGIN='$($(1)_SWAP_SETUP_MARGIN)' SWAP_OUTPUT='$(BUILD)/$(1)/10_swap.odb' \
+  ECO_SETUP_KEEP='$($(1)_ECO_SETUP_KEEP)'))
+$(1)_SWAPPED := $(if $($(1)_SWAP_SETUP_MARGIN),$(BUILD)/$(1)/10_swap.odb,$$($(1)_REPAIRED))
+$(if $($(1)_ECO_FAST_HOLD),$(call layout_stage,$(1),eco_fast,flow/eco.tcl,$$($(1)_SWAPPED),$(BUILD)/$(1)/11_eco_fast.odb,,$$(call late_settings,$(1)) \
   ECO_PASS=fast_hold FAST_ONLY=1 ECO_OUTPUT='$(BUILD)/$(1)/11_eco_fast.odb' ECO_SETUP_KEEP='$($(1)_ECO_SETUP_KEEP)' \
   ECO_SETUP_MARGIN='$($(1)_ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$($(1)_ECO_HOLD_MARGIN)'))
-$(1)_FINISH_INPUT := $(if $($(1)_ECO_FAST_HOLD),$(BUILD)/$(1)/11_eco_fast.odb,$(if $($(1)_ECO_HOLD_MARGIN),$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/9_route.odb))
+$(1)_FINISH_INPUT := $(if $($(1)_ECO_FAST_HOLD),$(BUILD)/$(1)/11_eco_fast.odb,$$($(1)_SWAPPED))
 $(call layout_stage,$(1),finish,flow/finish.tcl,$$($(1)_FINISH_INPUT),$(BUILD)/$(1)/final.odb,flow/clock_report.tcl,$$(call late_settings,$(1)))
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
 
@@ -209,3 +214,22 @@ try:
 	  || { tail -20 $(TRY_LOG); exit 1; }
 TRY_LOG ?= $(BUILD)/try/$(notdir $(basename $(TRY_SCRIPT))).log
 
+
+# Setup and hold slack of every endpoint of routed level LEVEL in every mode,
+# on the flow's parasitics and on sign-off's from the run in SIGNOFF_DIR
+SPREAD_DIR ?= $(BUILD)/spread/$(LEVEL)
+.PHONY: slack-spread
+slack-spread:
+	@test -n "$(SIGNOFF_DIR)" || { echo "slack-spread: SIGNOFF_DIR names no sign-off run"; exit 1; }
+	@mkdir -p $(SPREAD_DIR)
+	@for run in flow:slow flow:fast signoff:slow signoff:fast; do \
+	  parasitics=$${run%:*}; corner=$${run#*:}; \
+	  echo "$(LEVEL): $$corner corner on $$parasitics parasitics"; \
+	  PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' STAGE_INPUT='$(BUILD)/$(LEVEL)/final.odb' CORNER=$$corner \
+	    LIBS='$($(LEVEL)_LIBS)' FAST_LIBS='$($(LEVEL)_FAST_LIBS)' SPREAD_MODES='$($(LEVEL)_SWAP_MODES)' \
+	    PARASITICS=$$parasitics SIGNOFF_DIR='$(SIGNOFF_DIR)' SPREAD_OUT='$(SPREAD_DIR)/'$$parasitics \
+	    $(PNR) flow/slack_spread.tcl > $(SPREAD_DIR)/$$parasitics.$$corner.log 2>&1 \
+	    || { tail -20 $(SPREAD_DIR)/$$parasitics.$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/slack_spread.py --reports $(SPREAD_DIR) --modes '$(filter-out %.sdc,$($(LEVEL)_SWAP_MODES))' \
+	  --signoff $(SIGNOFF_DIR) | tee $(SPREAD_DIR)/spread.txt

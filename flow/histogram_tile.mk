@@ -59,6 +59,10 @@ histogram_tile_ROUTE_ADJUSTMENTS :=
 histogram_tile_BLOCK_GDS :=
 histogram_tile_GDS_BLACK_BOXES :=
 
+# Threshold flavour swaps for leakage on the routed tile, as at the top
+histogram_tile_SWAP_MODES := func constraints/histogram_tile_func.sdc shift constraints/histogram_tile_shift.sdc
+histogram_tile_SWAP_SETUP_MARGIN := 48
+
 # Views for the top, from the routed tile
 histogram_tile_VIEW_SDC := constraints/histogram_tile_common.sdc
 histogram_tile_VIEW_PERIOD := 941.176

@@ -20,6 +20,32 @@ foreach {layer width spacing pitch offset} $env(GRID_STRAPS) {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+# Tile straps: VDD and VSS pairs at a fraction of the tile pitch, with a pair
+# centred on the middle of every tile, found from the placed tiles
+if {[info exists env(GRID_TILE_STRAPS)] && $env(GRID_TILE_STRAPS) ne ""} {
+  lassign $env(GRID_TILE_STRAPS) tile_master layer width spacing divisions
+  set columns {}
+  set tile_width 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      lappend columns [lindex [$inst getLocation] 0]
+      set tile_width [[$inst getMaster] getWidth]
+    }
+  }
+  set columns [lsort -integer -unique $columns]
+  if {[llength $columns] < 2} {
+    error "tile straps: fewer than two columns of $tile_master"
+  }
+  set tile_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set strap_pitch [expr {double($tile_pitch) / $divisions / $dbu}]
+  set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set middle [expr {([lindex $columns 0] + $tile_width / 2.0) / $dbu - $core_x}]
+  set offset [expr {fmod($middle - ($width + $spacing) / 2.0, $strap_pitch)}]
+  puts [format "tile straps on %s: pitch %.3f um (tile pitch %.3f / %d), offset %.3f um" \
+    $layer $strap_pitch [expr {double($tile_pitch) / $dbu}] $divisions $offset]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
+}
+
 # Bump straps: M9 and M8 carry VDD and VSS pairs at a pitch that divides the
 # bump pitch, so every 16 um pad covers straps of both rails, whichever its
 # net. A pad's rail feeds its own straps, and the mesh spreads the current

@@ -47,12 +47,13 @@ rasterizer_SIGNAL_LAYERS := M2-M7
 rasterizer_CLOCK_LAYERS := M6-M7
 
 # Grid: M5 and M6 straps as in the tile where cells stand. M7 straps in VDD
-# and VSS pairs 1.2 um apart at a twelfth of the tile pitch (113.184 um), with
-# a pair on the middle of every tile, where the analysis feeds each of the
-# tile's M6 supply pins.
+# and VSS pairs 1.2 um apart at a twelfth of the tile pitch, with a pair on
+# the middle of every tile, where the analysis feeds each of the tile's M6
+# supply pins (tile master, layer, width, spacing, straps per tile pitch).
 # M8 and M9 as a mesh of 2 um VDD and VSS pairs, eight to the 50 um bump pitch
 # (bump pitch, strap width, pair pitch), supply pins on M9.
-rasterizer_GRID_STRAPS := M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 0.656 9.432 9.552
+rasterizer_GRID_STRAPS := M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513
+rasterizer_GRID_TILE_STRAPS := histogram_tile M7 0.544 0.656 12
 rasterizer_BUMP_GRID := 50 2 6.25
 rasterizer_GRID_PIN_LAYERS := M9
 rasterizer_GRID_CONNECTS := M1 M2 0 M2 M5 0 M5 M6 0 M6 M7 0.078 M7 M8 0 M8 M9 0.114
@@ -99,6 +100,15 @@ rasterizer_HOLD_MISSED_ONLY := 1
 # cells give it in one cell where the smallest buffer took a chain.
 rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# Threshold flavour swaps for leakage on the routed database, judged in every
+# mode at the slow corner (flow/vt_swap.tcl). The margin is sign-off's setup
+# target of 20 ps plus the largest amount by which sign-off read an endpoint
+# under 150 ps worse than the flow did (28 ps, a scan_out port path; make
+# slack-spread on the first layout of this revision, runs/power-1.rst).
+rasterizer_SWAP_MODES := func constraints/rasterizer_func.sdc shift constraints/rasterizer_shift.sdc \
+  mbist constraints/rasterizer_mbist.sdc
+rasterizer_SWAP_SETUP_MARGIN := 48
+
 # ECO on the routed database: hold at the SRAM inputs comes out a few ps short
 # of the margin once the wires are extracted, so it is repaired again there.
 # A margin of 3 ps left sign-off's hold at +8 ps when repair padded every end
@@ -106,13 +116,18 @@ rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # (run top-28). Over all 18,194 hold endpoints of run top-30, sign-off's slack
 # at FF was the flow's less 0.4 ps at the median, 2.1 ps at the 5th percentile
 # and 7.6 ps at most, the clock paths into the SRAM band reading longer there.
-rasterizer_ECO_SETUP_MARGIN := 0
-rasterizer_ECO_HOLD_MARGIN := 8
+# On the first layout of this revision the spread was 9.1 ps at most (make
+# slack-spread, runs/power-1.rst), which the margin now covers. Setup is
+# repaired to the swap's margin, sign-off's 20 ps and the spread.
+rasterizer_ECO_SETUP_MARGIN := 48
+rasterizer_ECO_HOLD_MARGIN := 10
 # and then again with the fast corner alone, as sign-off times hold: the port
 # budgets' reference register differs with both corners loaded (runs/top-22.rst)
 rasterizer_ECO_FAST_HOLD := 1
-# That pass leaves alone the cells on paths with less setup slack than this (ps)
-rasterizer_ECO_SETUP_KEEP := 40
+# That pass leaves alone the cells on paths with less setup slack than this
+# (ps), in any mode once the swap has run: with 40, its hold cells took a
+# swapped scan_out path from 50 to 33 ps (runs/power-1.rst)
+rasterizer_ECO_SETUP_KEEP := 60
 
 rasterizer_ROUTE_ADJUSTMENTS :=
 

@@ -2,6 +2,11 @@
 include = "signoff/histogram_tile.limits.toml"
 design = "designs/histogram_tile.json"
 
+# Revision B's power target at the workload (an estimate on typical views)
+[[goal]]
+figure = "power_mw"
+max = 6.0
+
 [files]
 synth = "build/histogram_tile/1_synth.v"
 def = "build/histogram_tile/final.def"

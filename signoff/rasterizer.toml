@@ -3,6 +3,16 @@ include = ["signoff/rasterizer.limits.toml", "signoff/rasterizer_bumps.toml"]
 design = "designs/rasterizer.json"
 patience = 3
 
+# Revision B's power targets at the workload; both rest on the SRAM's
+# typical-only view, so they are estimates
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.63
+
 [files]
 synth = "build/rasterizer/1_synth.v"
 def = "build/rasterizer/final.def"
