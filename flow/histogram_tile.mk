@@ -66,3 +66,15 @@ histogram_tile_SWAP_SETUP_MARGIN := 48
 # Views for the top, from the routed tile
 histogram_tile_VIEW_SDC := constraints/histogram_tile_common.sdc
 histogram_tile_VIEW_PERIOD := 941.176
+
+# Trial synthesis of the tile at another BINS, from a copy of the package:
+# make synth-tile-bins TILE_BINS=128 (results in build/bins_128/histogram_tile)
+TILE_BINS ?= 128
+.PHONY: synth-tile-bins
+synth-tile-bins:
+	@mkdir -p $(BUILD)/bins_$(TILE_BINS)_src
+	@sed 's/localparam int BINS = [0-9]*;/localparam int BINS = $(TILE_BINS);/' rtl/rasterizer_pkg.sv \
+	  > $(BUILD)/bins_$(TILE_BINS)_src/rasterizer_pkg.sv
+	@grep -q 'localparam int BINS = $(TILE_BINS);' $(BUILD)/bins_$(TILE_BINS)_src/rasterizer_pkg.sv
+	@$(MAKE) --no-print-directory synth-histogram_tile BUILD=$(BUILD)/bins_$(TILE_BINS) \
+	  histogram_tile_RTL='$(BUILD)/bins_$(TILE_BINS)_src/rasterizer_pkg.sv rtl/clock_gate.sv rtl/histogram_tile.sv'

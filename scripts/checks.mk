@@ -41,7 +41,7 @@ endef
 
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_level,$(level))))
 
-.PHONY: checks checks-vt xcheck xcheck-rtl xcheck-netlist scan-shift checks-selftest
+.PHONY: checks checks-vt xcheck xcheck-rtl xcheck-netlist scan-shift checks-selftest checks-selftest-reports
 
 checks checks-vt:
 	@status=0; \
@@ -105,7 +105,7 @@ checks_expect_floorplan = scripts/expect_failure $(1) $(CHECKS_SELFTEST)/$(1).lo
 checks-selftest:
 	@rm -rf $(CHECKS_SELFTEST)
 	@status=0; \
-	for part in floorplan vt xcheck scan; do \
+	for part in floorplan vt xcheck scan reports; do \
 	  $(MAKE) --no-print-directory checks-selftest-$$part || status=1; \
 	done; \
 	exit $$status
@@ -159,6 +159,31 @@ checks-selftest-vt:
 	  env $(call checks_settings,histogram_tile) DEF=$(CHECKS_SELFTEST)/tile_slvt.def $(CHECKS_OPENROAD) scripts/check_vt.tcl
 
 # Four-state run: the output FIFO level without its reset
+# The endpoint slack comparison and the power grouping on small report sets:
+# one that they read, and bad ones that each must fail
+checks-selftest-reports:
+	@mkdir -p $(CHECKS_SELFTEST)
+	@status=0; \
+	for kind in good malformed no_signoff_report empty; do \
+	  python3 tests/cases/report_faults.py spread $$kind $(CHECKS_SELFTEST)/spread_$$kind; \
+	done; \
+	python3 scripts/slack_spread.py --reports $(CHECKS_SELFTEST)/spread_good/reports --modes func \
+	  --signoff $(CHECKS_SELFTEST)/spread_good/signoff > $(CHECKS_SELFTEST)/spread_good.log 2>&1 \
+	  && echo "PASS selftest spread_good: read" || { echo "FAIL selftest spread_good: see $(CHECKS_SELFTEST)/spread_good.log"; status=1; }; \
+	for case in malformed:'line not understood' no_signoff_report:'is missing' empty:'lists no endpoint'; do \
+	  kind=$${case%%:*}; \
+	  scripts/expect_failure spread_$$kind $(CHECKS_SELFTEST)/spread_$$kind.log "$${case#*:}" -- \
+	    python3 scripts/slack_spread.py --reports $(CHECKS_SELFTEST)/spread_$$kind/reports --modes func \
+	    --signoff $(CHECKS_SELFTEST)/spread_$$kind/signoff || status=1; \
+	done; \
+	for case in malformed:'row not understood' columns:'has columns'; do \
+	  kind=$${case%%:*}; \
+	  python3 tests/cases/report_faults.py power $$kind $(CHECKS_SELFTEST)/power_$$kind; \
+	  scripts/expect_failure power_$$kind $(CHECKS_SELFTEST)/power_$$kind.log "$${case#*:}" -- \
+	    python3 scripts/power_groups.py $(CHECKS_SELFTEST)/power_$$kind/instances.tsv --level rasterizer || status=1; \
+	done; \
+	exit $$status
+
 checks-selftest-xcheck:
 	@mkdir -p $(CHECKS_SELFTEST)
 	@status=0; \
