@@ -9,8 +9,8 @@
 # lie 10 ps or more from the one that sign-off takes at the fast corner alone
 # (runs/top-22.rst). Setup is then judged at the slow corner by the next stage.
 
+set ::constraints_after_extraction 1
 source [file join [file dirname [info script]] read.tcl]
-check_constraints
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -18,6 +18,8 @@ file mkdir $reports
 
 set pass $env(ECO_PASS)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints
+check_constraints
 proc slack_line {when} {
   if {$::pass eq "full"} {
     format "%s: worst setup slack %.1f ps (slow), worst hold slack %.1f ps (fast)" $when \

@@ -1,6 +1,7 @@
 # Fillers, the final database and netlist, and the final reports on
 # extracted wires
 
+set ::constraints_after_extraction 1
 source [file join [file dirname [info script]] read.tcl]
 
 set block [ord::get_db_block]
@@ -24,6 +25,7 @@ set route_markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints
 
 # Timing at both corners: setup at the slow one, hold at both
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded \

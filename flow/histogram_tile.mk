@@ -29,8 +29,11 @@ histogram_tile_PIN_LAYERS_VERTICAL := M5
 histogram_tile_SIGNAL_LAYERS := M2-M6
 histogram_tile_CLOCK_LAYERS := M2-M6
 
-# Grid: M5 and M6 straps (layer width spacing pitch offset), supply pins on M6
-histogram_tile_GRID_STRAPS := M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513
+# Grid: M5 and M6 straps (layer width spacing pitch offset), supply pins on M6.
+# M5 pairs every 2.7 um: at 5.4 um the drain's clock gates, which the placer
+# puts in one band across the middle of the smaller tile, dropped VSS by 0.43%
+# against the 0.4% limit (runs/power-1.rst).
+histogram_tile_GRID_STRAPS := M5 0.12 0.072 2.7 0.3 M6 0.288 0.096 5.4 0.513
 histogram_tile_GRID_PIN_LAYERS := M6
 histogram_tile_GRID_CONNECTS := M1 M2 0 M2 M5 0 M5 M6 0
 histogram_tile_BUMP_GRID :=

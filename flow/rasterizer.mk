@@ -46,7 +46,7 @@ rasterizer_PIN_LAYERS_VERTICAL := M5
 rasterizer_SIGNAL_LAYERS := M2-M7
 rasterizer_CLOCK_LAYERS := M6-M7
 
-# Grid: M5 and M6 straps as in the tile where cells stand. M7 straps in VDD
+# Grid: M5 and M6 straps every 5.4 um where cells stand. M7 straps in VDD
 # and VSS pairs 1.2 um apart at a twelfth of the tile pitch, with a pair on
 # the middle of every tile, where the analysis feeds each of the tile's M6
 # supply pins (tile master, layer, width, spacing, straps per tile pitch).

@@ -42,11 +42,20 @@ if {![string match *.odb $env(STAGE_INPUT)]} {
   link_design -hier $env(LEVEL)
 }
 
-# Behind the clock tree, port budgets count from its mean arrival
+# Behind the clock tree, port budgets count from its mean arrival. The
+# register nearest that mean is chosen as the SDC is read, so stages on
+# extracted wires read it after the extraction, as sign-off does: read before,
+# on estimated wires, the reference for hist_tready came 19 ps early
+# (runs/power-1.rst).
 set ::clock_tree_built [expr {[info exists env(FAST_LIBS)] && $env(STAGE) ne "cts"}]
-read_sdc $env(SDC)
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+if {![info exists ::constraints_after_extraction]} {
+  read_constraints
 }
 source $platform/setRC.tcl
 set_dont_use $env(DONT_USE)
