@@ -83,11 +83,12 @@ signoff-tile: layout views
 	signoff run signoff/histogram_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/histogram_tile
 
-signoff-top: layout views
+# The IR feed points follow the top's DEF, so they are written again from it
+signoff-top: layout views signoff/rasterizer_bumps.toml
 	signoff run signoff/rasterizer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/rasterizer
 
-signoff-self-test: layout views
+signoff-self-test: layout views signoff/rasterizer_bumps.toml
 	signoff run signoff/rasterizer_self_test.toml --only power,ir -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/rasterizer_self_test
 

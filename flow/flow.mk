@@ -139,6 +139,7 @@ $(if $($(1)_ECO_HOLD_MARGIN),$(call layout_stage,$(1),eco,flow/eco.tcl,$(BUILD)/
 $(1)_REPAIRED := $(if $($(1)_ECO_HOLD_MARGIN),$(BUILD)/$(1)/10_eco.odb,$(BUILD)/$(1)/9_route.odb)
 $(if $($(1)_SWAP_SETUP_MARGIN),$(call layout_stage,$(1),vt_swap,flow/vt_swap.tcl,$$($(1)_REPAIRED),$(BUILD)/$(1)/10_swap.odb,$(filter %.sdc,$($(1)_SWAP_MODES)),\
   SWAP_MODES='$($(1)_SWAP_MODES)' SWAP_SETUP_MARGIN='$($(1)_SWAP_SETUP_MARGIN)' SWAP_OUTPUT='$(BUILD)/$(1)/10_swap.odb' \
+  SWAP_KEEP_PINS='$($(1)_SWAP_KEEP_PINS)' \
   ECO_SETUP_KEEP='$($(1)_ECO_SETUP_KEEP)'))
 $(1)_SWAPPED := $(if $($(1)_SWAP_SETUP_MARGIN),$(BUILD)/$(1)/10_swap.odb,$$($(1)_REPAIRED))
 $(if $($(1)_ECO_FAST_HOLD),$(call layout_stage,$(1),eco_fast,flow/eco.tcl,$$($(1)_SWAPPED),$(BUILD)/$(1)/11_eco_fast.odb,,$$(call late_settings,$(1)) \

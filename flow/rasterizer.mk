@@ -108,6 +108,10 @@ rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 rasterizer_SWAP_MODES := func constraints/rasterizer_func.sdc shift constraints/rasterizer_shift.sdc \
   mbist constraints/rasterizer_mbist.sdc
 rasterizer_SWAP_SETUP_MARGIN := 48
+# The reset's 900 ps max delay runs through the tiles' rst_n pins to their
+# registers, which the tile's view does not show: swaps on the reset tree
+# took flat shift timing to -9.7 ps at a tile's advance_q (runs/power-1.rst)
+rasterizer_SWAP_KEEP_PINS := histogram_tile/rst_n
 
 # ECO on the routed database: hold at the SRAM inputs comes out a few ps short
 # of the margin once the wires are extracted, so it is repaired again there.

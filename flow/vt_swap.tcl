@@ -128,9 +128,61 @@ proc worst_through {inst} {
   return $worst
 }
 
+# The level's views time a block's pins by their own arcs, so a max delay
+# that the level sets through a block pin to the registers behind it is
+# seen only flat. The cells that drive the block pins in SWAP_KEEP_PINS
+# (master/pin), back to the registers or ports before them, stay as they are.
+set ::port_cells [dict create]
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [$inst isBlock]} {
+    return 1
+  }
+  return [get_property [get_lib_cells */$master] is_sequential]
+}
+proc walk_back {net} {
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isOutputSignal] || [is_register $inst]} {
+        continue
+      }
+      dict set ::port_cells [$inst getName] 1
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal]} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+}
+if {[info exists env(SWAP_KEEP_PINS)]} {
+  foreach entry $env(SWAP_KEEP_PINS) {
+    lassign [split $entry /] block_master pin
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $block_master} {
+        continue
+      }
+      set term [$inst findITerm $pin]
+      if {$term eq "NULL"} {
+        error "SWAP_KEEP_PINS: $block_master has no pin $pin"
+      }
+      walk_back [$term getNet]
+    }
+  }
+}
+
 set block [ord::get_db_block]
 set candidates {}
-set kept [dict create sequential 0 clock 0 dont_touch 0]
+set kept [dict create sequential 0 clock 0 dont_touch 0 port 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set target [flavour_up $master]
@@ -152,9 +204,13 @@ foreach inst [$block getInsts] {
     dict incr kept dont_touch
     continue
   }
+  if {[dict exists $::port_cells [$inst getName]]} {
+    dict incr kept port
+    continue
+  }
   lappend candidates [list [expr {[dict get $leakage $master] - [dict get $leakage $target]}] $inst]
 }
-puts $summary "candidates [llength $candidates]; left alone: [dict get $kept sequential] sequential or clock gates, [dict get $kept clock] on clock nets, [dict get $kept dont_touch] dont_touch"
+puts $summary "candidates [llength $candidates]; left alone: [dict get $kept sequential] sequential or clock gates, [dict get $kept clock] on clock nets, [dict get $kept dont_touch] dont_touch, [dict get $kept port] driving kept block pins"
 
 # Two rounds, so that an SLVT cell with slack enough can reach RVT
 set log [open $reports/vt_swap_cells.txt w]
