@@ -6,8 +6,10 @@ concrete cases through it. Each row below gives the failing case, its severity, 
 plan (or why nothing did) and the test or run that covers it. Bench runs are named as in
 ``designs/rasterizer.json``. A second reading of the plan added the rows S1 to S4. The plan of ECO 1
 (release 1.2, STATUS_CLEAR and the IDCODE version) was read the same way against the released
-interface and RTL, which gave the rows E1 to E5. Their bench runs are those of the patched copy's
-design description (``build/eco1/src/designs/rasterizer.json``).
+interface and RTL, which gave the rows E1 to E5. Their bench runs were those of the patched copy's
+design description in release 1.2 (commit 7be2699), and are those of ``designs/rasterizer.json``
+since revision B folded the patch into the RTL. The plan of revision B (the tile's drain through a
+read multiplexer, threshold swaps for leakage, ECO 1 folded) gave the rows P1 to P4.
 
 .. list-table::
    :header-rows: 1
@@ -184,13 +186,15 @@ design description (``build/eco1/src/designs/rasterizer.json``).
        1.1, fillers removed, incremental global route, the change and repair, detailed placement with
        the release cells locked, wires of touched nets destroyed, detailed route, fillers, global
        connection, then database, DEF and GDS.
-     - ``signoff/rasterizer_eco1.toml``: frozen, routing, grid, lvs and parasitics
+     - release 1.2's ``signoff/rasterizer_eco1.toml``: frozen, routing, grid, lvs and parasitics
+       (run signoff-6); revision B has no ECO stage
    * - E3
      - The qualifier's asynchronous clear by ``jtag_trst_n`` is an unlisted crossing.
      - low
      - The qualifier joins the ``jtag_trst_n`` entry, and its path to the decision register has an
        entry of its own as qualified data.
-     - ``signoff/rasterizer_eco1.toml``: crossings
+     - release 1.2's ``signoff/rasterizer_eco1.toml``: crossings; since revision B
+       ``signoff/rasterizer.toml``: crossings
    * - E4
      - Dropped waveform packets can reach 65,536 in about 2 ms, so "every event exactly once" fails
        in a long interval.
@@ -206,3 +210,39 @@ design description (``build/eco1/src/designs/rasterizer.json``).
        clear.
      - ``test=status_clear`` (STATUS loads among the STATUS_CLEAR loads of the swept stream, and
        random ones after resets, against the model)
+   * - P1
+     - Threshold swaps held to the flow's 0 ps in func alone take the 11 SLVT cells of the
+       ``hist_tready`` path from +52.3 ps to -8 to +3 ps, never time the shift-mode ``rst_n`` path,
+       and swap clock trunk cells, which would take insertion to about 575 ps.
+     - high
+     - The swap stage (``flow/vt_swap.tcl``) times func, shift and mbist at SS in one session and
+       keeps a swap only where the worst slack through the cell and its drivers stays at 48 ps
+       (sign-off's 20 ps and the largest measured spread, 28 ps). Sequential cells, clock gates and
+       every cell on a clock net are left alone, and so are the cells that drive the tiles'
+       ``rst_n`` pins, whose max delay to the tiles' registers only flat timing sees. The stage runs
+       after the ECO's repairs and clock trim, which it cannot move since it changes no clock cell,
+       and before the last hold pass.
+     - Sign-off slack in every mode and corner, flat skew and insertion (``make flat-timing``), and
+       the swap stage's record in ``runs/power-1.rst`` (cells swapped, slack before and after)
+   * - P2
+     - The tile's area falls by 60 to 180 um2, so a pinned outline leaves about 55% utilization,
+       and a re-derived one breaks the die-area goals.
+     - high
+     - The floorplan derives the outline at 58% and 1:2 (99.792 x 49.950 um) and the top's die from
+       the tile's abstract (458.352 x 333.990 um). The die-area goals stay in the limits at release
+       1.x's outlines and are listed in ``signoff/pending`` until the limits take the new ones.
+     - ``make checks`` (outline, utilization, tile channels), sign-off's goals
+   * - P3
+     - The unit benches of the status counters and the test access port, and the four-state check,
+       miss ``status_clear`` and IDCODE 0x15241001 after the fold.
+     - low
+     - Both unit benches connect and check ``status_clear`` and STATUS_CLEAR, and the four-state
+       check expects 15241001; 21 mutants each fail a unit bench.
+     - CI's unit benches and ``make xcheck``; ``make checks-selftest`` fails the four-state check on
+       the old IDCODE; ``make -f tests/units/units.mk units-mutants``
+   * - P4
+     - A reset bin index restarts the drain at bin 0 in the tile's mid-drain reset case.
+     - low
+     - The index has no reset and is set only by a load, like the shadow.
+     - The tile's unit bench resets with advances owed at random points and requires at least two
+       such resets a run; the mutant with a reset index fails it

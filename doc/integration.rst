@@ -21,11 +21,37 @@ and so are the port budgets and clock pins. A chip that may carry either revisio
 before it loads 1011, and a host that adds STATUS readings must use STATUS_CLEAR on version 1 parts
 alone (:doc:`interface`).
 
-The views of release 1.2 come from ``make handoff-eco1``, which takes the ECO's layout and its sign-off
-run (``build/signoff/rasterizer_eco1``) in place of release 1.1's. Their LEF is release 1.1's, byte for
+The views of release 1.2 come from ``make handoff-eco1`` of commit 7be2699, which takes the ECO's
+layout and its sign-off run (``build/signoff/rasterizer_eco1``) in place of release 1.1's. Their LEF is release 1.1's, byte for
 byte, and their Liberty has the same pins and arcs. Output delays move by less than 1 ps. Setup and
 hold constraints at some inputs move by up to 31 ps at SS (``scan_in[2]``) and 15 ps at FF
 (``acq_tdata[71]``), where the ECO's hold repair added delay cells (``runs/signoff-6.rst``).
+
+Revision B, which is laid out but not yet released, folds ECO 1 into the sources and
+lays out both levels anew for power (``runs/power-1.rst``, ``runs/signoff-7.rst``). Its ports, pin
+order, pin sides, clock pin corner, interface, port budgets and IDCODE (0x15241001) are those of
+release 1.2, so software and test programs see no difference. What integration sees is the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Revision B
+   * - Block outline
+     - 472.176 x 337.770 um
+     - 458.352 x 333.990 um
+   * - Tile outline, tile pitch
+     - 103.248 x 51.840 um, 113.184 um
+     - 99.792 x 49.950 um, 109.728 um
+   * - M7 strap pairs (a twelfth of the tile pitch)
+     - 9.432 um
+     - 9.144 um
+
+The pins keep their edges and order but move with the shorter edges, so a chip floorplan made for
+release 1.2 needs the new LEF. The bump pitch, strap widths and the M8 and M9 mesh are unchanged. Since
+the IDCODE is the same, a revision B part is told from a release 1.2 part by its layout alone; the
+release 2.0 views will carry revision B's outline once the limits take it.
 
 Views
 -----

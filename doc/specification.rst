@@ -371,11 +371,12 @@ Power
 Supply comes from a 50 um checkerboard of VDD and VSS bumps, so each rail has one bump per 5,000 um2.
 Each bump is a 16 um pad on M9. The top grid has M9 (vertical) and M8 (horizontal) meshes of 2 um
 VDD and VSS straps, eight pairs to the 50 um bump pitch and centred on the bump rows and columns, and
-M7 straps in VDD and VSS pairs 1.2 um apart at a twelfth of the tile pitch (9.432 um), with a pair on
+M7 straps in VDD and VSS pairs 1.2 um apart at a twelfth of the tile pitch (9.144 um), with a pair on
 the middle of every tile, that reach the tiles' M6 straps and M5 straps over the macros. The
 analysis feeds a tile's current into the middle of each of its M6 pins, so that pair sets the drop at
 the tile pins (``runs/top-14.rst``). The tile grid has M1 and M2
-rails and M5 and M6 straps, and its supply pins are the M6 straps.
+rails, M5 straps every 2.7 um and M6 straps every 5.4 um, and its supply pins are the M6 straps. The
+M5 pitch is half the top's, because the tile's clock gates sit in one band across its middle.
 
 The limit is 3% static drop per rail at 1.25 times power-virus power at SS. Static drop scales with
 current, so that is 2.4% at the workload's power, shared as 2.0% from the bumps to the tile pins, macros
@@ -438,9 +439,20 @@ levels the handshake after ``rst_n`` never clears, even when the qualifier is st
 STATUS_CLEAR loaded before the reset. After ``jtag_trst_n`` the qualifier itself is 0.
 
 The two core registers are scan flops in a ``clk`` chain, on a leaf of their own clock group. The
-qualifier, like the rest of the test access port, is outside scan. ``flow/eco1.tcl`` makes the change
-(63 cells, three of them registers) and ``signoff/rasterizer_eco1.toml`` signs it off with release 1.1's
-routed top as its frozen start.
+qualifier, like the rest of the test access port, is outside scan. In release 1.2 an ECO stage made the
+change in 63 cells, three of them registers, on release 1.1's routed top (commit 7be2699).
+
+Revision B folds ECO 1 into ``rtl/``, ``tb/``, the constraints and the design description, and lays
+out both levels anew. Two causes of power change with it. The tile's shadow loads on load alone and is
+read through a multiplexer (Drain above), so its 2,304 flops are clocked once a group instead of at
+every advance, and its clock gates drop from 64 to 16. At both levels a stage after the last setup
+repair swaps SLVT and LVT logic cells one threshold flavour up wherever the worst slack through the
+cell stays at least 48 ps in every mode at SS (sign-off's 20 ps and the largest spread measured
+between the flow and sign-off, ``runs/power-1.rst``). The cells that drive the tiles' ``rst_n`` pins
+are left alone, since the reset's 900 ps max delay runs on to the tiles' registers, which the top sees
+only through the tile's view. The tile's outline then follows from its smaller
+area (99.792 x 49.950 um), and the top's die from the tile (458.352 x 333.990 um). Ports, pins, pin
+sides, the clock pin corner, the interface and the IDCODE (0x15241001) are those of release 1.2.
 
 Verification
 ------------
@@ -458,4 +470,7 @@ counted events placed at the edges of clearing snapshots and swept over a whole 
 STATUS and STATUS_CLEAR loads, and ``rst_n``, ``jtag_trst_n`` or both at minimum length in each core
 and ``jtag_tck`` cycle of a clearing handshake, from random counts and with an access right after the
 reset. ``test=saturation`` clears after a count passes 65,535. IDCODE and code 1011 are read in
-``test=reset_test``, which sign-off's gate-level check also runs on the ECO's netlist. The review findings and the test or run that covers each are in :doc:`design_review`.
+``test=reset_test``, which sign-off's gate-level check also runs on the final netlist. The tile's
+unit bench checks the drain bin by bin against a span-counting model, with a load on the edge of the
+last advance, batch lengths 1, 200 and 256 with and without stalls, resets with advances owed and
+groups whose high bins reach 128. The review findings and the test or run that covers each are in :doc:`design_review`.

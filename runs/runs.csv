@@ -57,3 +57,16 @@ signoff-6-tile,2026-12-26,7be2699,histogram_tile,sign-off,161.6,0.0,12.1,0,0,178
 signoff-6-eco1,2026-12-26,7be2699,rasterizer,sign-off,43.5,0.0,7.5,0,0,35160,5532.9,make signoff on a clean clone: ECO 1 SIGNOFF PASS recorded (30 checks); 236 cells added; IR 0.80%; self-test IR 0.95%; power 94.1 mW; flat skew 80.5 ps; see runs/signoff-6.rst
 release-1.2-tile,2026-12-26,7be2699,histogram_tile,release,161.6,0.0,12.1,0,0,17872,3065.3,signoff run --release: SIGNOFF PASS with lock and record (28 passed)
 release-1.2-eco1,2026-12-26,7be2699,rasterizer,release,43.5,0.0,7.5,0,0,35160,5532.9,signoff run --release on ECO 1's configuration: SIGNOFF PASS with lock and record (31 passed)
+power-1,2026-12-27,working tree,rasterizer,sign-off slack and electrical,44.5,0.0,3.0,0,0,36028,5521.4,revision B RTL on release 1.2's flow; flow setup 45.2 and hold 8.1 ps; flow against sign-off endpoint slack measured; via resistances found equal; see runs/power-1.rst
+power-1-tile,2026-12-27,working tree,histogram_tile,GDS,171.0,0.0,12.4,0,0,17099,3018.4,drain through a read multiplexer; outline 99.792 x 49.950 um re-derived at 58% and 1:2
+power-2,2026-12-27,working tree,rasterizer,GDS,-44.4,-44.4,8.2,0,0,35713,5505.9,swap stage before the ECO: the ECO's slew repair buffered 11 long wires of weaker drivers; see runs/power-1.rst
+power-3,2026-12-27,working tree,rasterizer,GDS,-25.5,-112.3,8.2,0,0,35716,,swap after the ECO; M7 straps from the tile pitch; the ECO's slew repair after its setup repair cost a spine path 78 ps
+power-4,2026-12-27,working tree,rasterizer,GDS,33.1,0.0,8.2,0,0,35716,5509.3,the ECO repairs setup after slew; swap 5532 cells; the last hold pass took a swapped scan_out path from 50 to 33 ps
+power-5,2026-12-27,59ae2af,rasterizer,GDS,48.0,0.0,10.1,0,0,36056,5529.8,the last hold pass keeps cells on paths under 60 ps in any mode; ECO hold margin 10 ps; SLVT 729 of 36056; rebuilt by signoff-7
+power-5-signoff-tile,2026-12-27,59ae2af,histogram_tile,sign-off,62.9,0.0,11.9,0,0,17099,3018.4,make signoff on a clean clone: SIGNOFF FAIL on IR (VSS 0.43% against 0.4%) and a pending row's key; power 5.12 mW; see runs/power-1.rst
+power-5-signoff-top,2026-12-27,59ae2af,rasterizer,sign-off partial,34.7,0.0,6.1,0,0,36056,5529.8,same run stopped after the top's timing and power checks; own cells' leakage 2.316 mW; see runs/power-1.rst
+power-6,2026-12-27,working tree,rasterizer,GDS,32.9,0.0,10.1,0,0,35191,,tile M5 straps every 2.7 um: tile IR 0.27% and 0.24%; the ECO had read the worst hist_tready path at +50.4 ps
+power-7,2026-12-27,98e4a88,rasterizer,GDS,46.7,0.0,10.1,0,0,35166,5537.4,constraints read after extraction in the ECO and final stages; SLVT 440 of 35166; rebuilt by signoff-7
+signoff-7-tile,2026-12-27,98e4a88,histogram_tile,sign-off,54.6,0.0,11.9,0,0,17117,3020.1,make signoff on a clean clone: SIGNOFF OPEN with only the die-area goal at the re-derived outline; IR 0.27%; power 5.12 mW; see runs/signoff-7.rst
+signoff-7-top,2026-12-27,98e4a88,rasterizer,sign-off,33.9,0.0,7.3,0,0,35166,5537.4,same run: SIGNOFF FAIL on IR (feed points of release 1.x's die); power 72.7 mW; leakage 2.29 mW; flat shift setup -9.7 ps on the reset into a tile; see runs/signoff-7.rst
+power-8,2026-12-27,5f9dedf,rasterizer,GDS,46.7,0.0,10.1,0,0,35166,5537.4,the swap stage leaves the 23 cells driving the tiles' rst_n pins; feed points for the new die
