@@ -101,10 +101,17 @@ clean-clone ``make signoff`` of the commit did not.
 .. code-block:: text
 
    rasterizer, --only parasitics,slack,electrical,power,ir,equiv,routing,lvs:
-@@TOP_GROUPS@@
-   rasterizer_self_test, --only power,ir:
-     PASS  power        5 of 5 items passed
-     PASS  ir           2 of 2 items passed   0.96349 % VDD, 0.88317 % VSS (at most 2), at 83.12 mW
+     PASS  equiv        6 of 6 items passed
+     PASS  lvs          7 of 7 items passed
+     PASS  parasitics   3 of 3 items passed
+     PASS  electrical   19 of 19 items passed
+     PASS  slack        63 of 63 items passed
+     PASS  routing      5 of 5 items passed
+     PASS  power        5 of 5 items passed   31.69 mW: without the levels group, each tile counts by its view
+     PASS  ir           2 of 2 items passed   0.77413 % VDD, 0.68667 % VSS, at that power
+   rasterizer_self_test, --only power,ir (each tile by its view, as above):
+     PASS  power        5 of 5 items passed   83.12 mW
+     PASS  ir           2 of 2 items passed   0.96349 % VDD, 0.88317 % VSS (at most 2)
 
 .. code-block:: text
 
@@ -114,7 +121,9 @@ clean-clone ``make signoff`` of the commit did not.
    PASS insertion func SS: 487.6 ps at u_tile_7/hit[88]$_DFF_P_/CLK, limit 595 ps
    PASS skew func SS: 84.1 ps, from 403.4 ps at u_corner_buffer.gen_macro[7].u_sram.u_ram/clk to 487.6 ps, limit 100 ps
    PASS skew func FF: 68.9 ps, from 269.3 ps at u_corner_buffer.gen_macro[14].u_sram.u_ram/clk to 338.2 ps, limit 100 ps
-@@IR_INSTANCES_LINES@@
+   rasterizer, --only levels,power,ir (the tiles at their own runs' power):
+     power 72.66 mW; IR 0.77492 % (at most 2), 4.88 mV at clock_half_a_macros_1 (184.41, 46.71); 0.68841 % (at most 2), 4.34 mV at clock_half_b_macros_1 (184.41, 135)
+   ir-instances: 0.55% to 0.81% (16 checks passed)
 
 Sign-off's setup at the top is +33.9 ps in func and mbist and +44.5 ps in shift, hold +7.3 ps at FF.
 The floorplan and scan checks of both levels (12 and 15), the threshold check (tile 0.5%, top 1.3%
