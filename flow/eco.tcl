@@ -17,7 +17,7 @@ set reports $build/reports
 file mkdir $reports
 
 set pass $env(ECO_PASS)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed $build/extract_eco_${pass}_before
 read_constraints
 check_constraints
 proc slack_line {when} {
@@ -114,7 +114,7 @@ puts $summary "nets rerouted: $touched"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_${pass}_drc.rpt -verbose 1
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed $build/extract_eco_${pass}_after
 puts $summary [slack_line after]
 
 # The cells on paths with little setup slack at the slow corner, which the

@@ -24,7 +24,7 @@ set channel [open $reports/final_drc.rpt]
 set route_markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed $build/extract_finish
 read_constraints
 
 # Timing at both corners: setup at the slow one, hold at both

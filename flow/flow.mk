@@ -31,6 +31,10 @@ typical_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
 # Fillers of every flavour, so that each row is filled whatever its cells
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
+# Stages on routed wires take their parasitics from OpenROAD's extractor
+# (flow/extract.tcl)
+EXTRACT_SCRIPTS := flow/extract.tcl flow/extract_open.tcl
+
 # The GDS is streamed in KLayout
 STREAM ?= klayout -zz -r
 
@@ -80,7 +84,7 @@ late_settings = FAST_LIBS='$($(1)_FAST_LIBS)' CLOCK_BUFFERS='$($(1)_CLOCK_BUFFER
 # $(6) further scripts that it sources, $(7) further settings
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(4) $$($(1)_LAYOUT_DEPS) FORCE
-	$$(call stamp,$$@,$(4) flow/read.tcl $(3) $(6) $$(PNR_STAGE_HOOK) $$($(1)_SDC) $$($(1)_SDC_DEPS) $$($(1)_LAYOUT_DEPS),\
+	$$(call stamp,$$@,$(4) flow/read.tcl $$(EXTRACT_SCRIPTS) $(3) $(6) $$(PNR_STAGE_HOOK) $$($(1)_SDC) $$($(1)_SDC_DEPS) $$($(1)_LAYOUT_DEPS),\
 	  $$(call layout_settings,$(1)) $(7))
 
 $(5): $(BUILD)/$(1)/$(2).stamp
@@ -96,7 +100,7 @@ define view_rule
 $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/views.stamp
 	@echo "$(1): $(2) view"
 	@PLATFORM_DIR='$(PLATFORM_DIR)' LEVEL='$(1)' BUILD_DIR='$(BUILD)/$(1)' THREADS='$(THREADS)' \
-	  STAGE_INPUT='$(BUILD)/$(1)/final.odb' VIEW_LIBS='$(3)' VIEW_CORNER=$(2) \
+	  STAGE_INPUT='$(BUILD)/$(1)/final.odb' VIEW_LIBS='$(3)' VIEW_CORNER=$(2) MACRO_LEFS='$$($(1)_MACRO_LEFS)' \
 	  VIEW_SDC='$$($(1)_VIEW_SDC)' VIEW_PERIOD='$$($(1)_VIEW_PERIOD)' \
 	  $$(PNR) flow/views.tcl > $(BUILD)/$(1)/logs/views_$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
@@ -161,7 +165,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream_gds.py $$($(1)_BLOC
 # Abstract and timing views of the routed level, for the level above: the
 # abstract comes with the slow view, each corner's view from its own session
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
-	$$(call stamp,$$@,$$< flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_LIBS) $$($(1)_VIEW_PERIOD) $$($(1)_VTS))
+	$$(call stamp,$$@,$$< flow/views.tcl $$(EXTRACT_SCRIPTS) $$($(1)_VIEW_SDC),$$($(1)_LIBS) $$($(1)_VIEW_PERIOD) $$($(1)_VTS))
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib ;
 $(call view_rule,$(1),ss,$$($(1)_LIBS))
@@ -227,7 +231,7 @@ slack-spread:
 	  parasitics=$${run%:*}; corner=$${run#*:}; \
 	  echo "$(LEVEL): $$corner corner on $$parasitics parasitics"; \
 	  PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' STAGE_INPUT='$(BUILD)/$(LEVEL)/final.odb' CORNER=$$corner \
-	    LIBS='$($(LEVEL)_LIBS)' FAST_LIBS='$($(LEVEL)_FAST_LIBS)' SPREAD_MODES='$($(LEVEL)_SWAP_MODES)' \
+	    LIBS='$($(LEVEL)_LIBS)' FAST_LIBS='$($(LEVEL)_FAST_LIBS)' SPREAD_MODES='$($(LEVEL)_SWAP_MODES)' MACRO_LEFS='$($(LEVEL)_MACRO_LEFS)' \
 	    PARASITICS=$$parasitics SIGNOFF_DIR='$(SIGNOFF_DIR)' SPREAD_OUT='$(SPREAD_DIR)/'$$parasitics \
 	    $(PNR) flow/slack_spread.tcl > $(SPREAD_DIR)/$$parasitics.$$corner.log 2>&1 \
 	    || { tail -20 $(SPREAD_DIR)/$$parasitics.$$corner.log; exit 1; }; \

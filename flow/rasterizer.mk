@@ -102,9 +102,12 @@ rasterizer_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 
 # Threshold flavour swaps for leakage on the routed database, judged in every
 # mode at the slow corner (flow/vt_swap.tcl). The margin is sign-off's setup
-# target of 20 ps plus the largest amount by which sign-off read an endpoint
-# under 150 ps worse than the flow did (28 ps, a scan_out port path; make
-# slack-spread on the first layout of this revision, runs/power-1.rst).
+# target of 20 ps plus the 28 ps by which sign-off read endpoints worse than
+# the router's own extraction (runs/power-1.rst). On OpenROAD's extraction,
+# which the flow now takes (flow/extract.tcl), the flow's worst setup slack
+# equals sign-off's within 0.2 ps in every mode (power-9); the margin stays,
+# since 30 ps (power-10) left the top's leakage as it was (2.303 against
+# 2.294 mW, nearly all of it in the SRAMs) and cost 19 ps of setup.
 rasterizer_SWAP_MODES := func constraints/rasterizer_func.sdc shift constraints/rasterizer_shift.sdc \
   mbist constraints/rasterizer_mbist.sdc
 rasterizer_SWAP_SETUP_MARGIN := 48
@@ -121,10 +124,12 @@ rasterizer_SWAP_KEEP_PINS := histogram_tile/rst_n
 # at FF was the flow's less 0.4 ps at the median, 2.1 ps at the 5th percentile
 # and 7.6 ps at most, the clock paths into the SRAM band reading longer there.
 # On the first layout of this revision the spread was 9.1 ps at most (make
-# slack-spread, runs/power-1.rst), which the margin now covers. Setup is
-# repaired to the swap's margin, sign-off's 20 ps and the spread.
+# slack-spread, runs/power-1.rst), and a margin of 10 ps covered it. On
+# OpenROAD's extraction the flow's worst hold slack was 0.6 ps above sign-off's
+# (power-9), so 5 ps remain: sign-off then read hold at +5.2 ps (power-10).
+# Setup is repaired to the swap's margin.
 rasterizer_ECO_SETUP_MARGIN := 48
-rasterizer_ECO_HOLD_MARGIN := 10
+rasterizer_ECO_HOLD_MARGIN := 5
 # and then again with the fast corner alone, as sign-off times hold: the port
 # budgets' reference register differs with both corners loaded (runs/top-22.rst)
 rasterizer_ECO_FAST_HOLD := 1

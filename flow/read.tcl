@@ -58,6 +58,7 @@ if {![info exists ::constraints_after_extraction]} {
   read_constraints
 }
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] extract.tcl]
 set_dont_use $env(DONT_USE)
 if {[string match *.odb $env(STAGE_INPUT)]} {
   set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)

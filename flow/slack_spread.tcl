@@ -18,9 +18,8 @@ set out $env(SPREAD_OUT)
 file mkdir [file dirname $out]
 switch $env(PARASITICS) {
   flow {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out.$corner.spef
-    read_spef -name routed $out.$corner.spef
+    source [file join [file dirname [info script]] extract.tcl]
+    extract_routed $out.$corner routed
   }
   signoff {
     read_spef -name routed $env(SIGNOFF_DIR)/parasitics/[expr {$corner eq "slow" ? "SS" : "FF"}].spef

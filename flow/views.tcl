@@ -19,7 +19,8 @@ set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] extract.tcl]
+extract_routed $build/extract_view_$env(VIEW_CORNER)
 
 set corner $env(VIEW_CORNER)
 write_timing_model -library_name $env(LEVEL)_$corner -cell_name $env(LEVEL) $build/$env(LEVEL)_$corner.lib

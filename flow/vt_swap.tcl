@@ -28,9 +28,8 @@ if {$env(STAGE_HOOK) ne ""} {
 
 set reports $build/reports
 file mkdir $reports
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/vt_swap.spef
-read_spef -name routed $build/vt_swap.spef
+source [file join [file dirname [info script]] extract.tcl]
+extract_routed $build/vt_swap routed
 
 # Every mode at the slow corner, on the extracted wires
 set ::clock_tree_built 1

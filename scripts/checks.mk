@@ -265,6 +265,7 @@ hold-cells:
 	@mkdir -p $(HOLD_DIR)
 	@PLATFORM_DIR='$(PLATFORM_DIR)' FAST_LIBS='$(rasterizer_FAST_LIBS)' SDC='$(rasterizer_SDC)' \
 	  THREADS='$(THREADS)' HOLD_HOOK='$(HOLD_HOOK)' HOLD_INPUT='$(BUILD)/rasterizer/$(HOLD_STAGE).odb' \
+	  MACRO_LEFS='$(rasterizer_MACRO_LEFS)' \
 	  HOLD_PARASITICS='$(HOLD_PARASITICS)' HOLD_REPORT='$(HOLD_DIR)/hold' \
 	  $(PNR) $(HOLD_SCRIPT) > $(HOLD_DIR)/hold_cells.log 2>&1 \
 	  || { tail -20 $(HOLD_DIR)/hold_cells.log; exit 1; }

@@ -37,7 +37,8 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 switch $env(HOLD_PARASITICS) {
   extract {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    source flow/extract.tcl
+    extract_routed [file rootname $env(HOLD_REPORT)]_extracted
   }
   placement {
     set_wire_rc -clock -layer M5
