@@ -4,8 +4,9 @@ Revision B layouts: power recovery at its causes
 Revision B is release 1.2 with ECO 1 folded into the RTL, the tile's drain reading the shadow through
 a multiplexer instead of shifting it, and threshold flavour swaps for leakage at both levels. The
 layouts below were made in the working tree between commits 5fd6d10 and 98e4a88. The runs of this
-record are power-1 (the first layout, on release 1.2's flow) to power-8; ``make signoff`` rebuilt
-power-7 (``runs/signoff-7.rst``), and power-8 is the layout of commit 5f9dedf.
+record are power-1 (the first layout, on release 1.2's flow) to power-11; ``make signoff`` rebuilt
+power-7 (``runs/signoff-7.rst``), power-8 is the layout of commit 5f9dedf, and power-9 to power-11
+take the flow's parasitics from OpenROAD's extractor (The flow's extraction, below).
 
 Why the power goes where it goes
 --------------------------------
@@ -101,6 +102,68 @@ Over the 234 setup endpoints under 150 ps, the 5th percentile was -6.1 ps, and t
 were ``scan_out`` port paths. The swap's margin is sign-off's 20 ps plus those 28 ps, and the ECO's
 hold margin went from 8 to 10 ps to cover the 9.1 ps.
 
+The flow's extraction
+~~~~~~~~~~~~~~~~~~~~~
+
+The capacitance spread has a cause, found on power-8's tile. The router's own extraction and
+sign-off's read the same DEF with the same rules file (the platform's ``rcx_patterns.rules``, one
+model), yet the router's gives the tile's nets 11.11 pF and sign-off's 9.87 pF: 15% more at the median
+net (10th to 90th percentile of sign-off over router, 0.74 to 0.92), with far more of it to ground and
+less as coupling (ground 9.65 pF and coupling 1.45 pF, against 6.09 and 3.79 pF). Resistance agreed
+within 2.3% at the median. The router's options for the reach of the coupling search, the depth of
+the surroundings and the coupling threshold changed no figure, and its extraction of the database and
+of the DEF agreed. OpenROAD's extractor, reading the router's DEF with the same rules and the via
+resistances of the router's session, wrote a SPEF that equals sign-off's line for line, for the tile
+and for the top (39,613 nets).
+
+From power-9 on, every stage that times routed wires (the ECO, the swap stage, the final reports, the
+block views, ``make slack-spread`` and ``make hold-cells``) takes its parasitics that way
+(``flow/extract.tcl``). On power-9, ``make slack-spread`` against sign-off's run of the same layout:
+
+.. code-block:: text
+
+   mode  check  endpoints  worst_flow  signoff_minus_flow: median  5th_percentile  worst   sign-off's report
+   func  setup  18233      47.7        0.0  0.0  0.0                                       47.9
+   func  hold   18199      10.1        0.0  0.0  0.0                                        9.5
+   shift setup  18229      48.7        0.0  0.0  0.0                                       48.8
+   mbist setup  18233      47.7        0.0  0.0  0.0                                       47.9
+
+The parasitics now agree at every endpoint, and what remains is the timer's own spread at the worst
+path: sign-off read setup 0.1 to 0.2 ps better and hold 0.6 ps worse. The tile's flow read setup
++54.3 ps and hold +11.9 ps, sign-off +54.6 and +11.9.
+
+On this extraction the ECO's start differs: hold at FF opened at -8.6 ps instead of -5.3 ps, since the
+data paths carry less capacitance, and more hold cells went in (35,875 cells against 35,166). Sign-off's
+setup slack rose from +33.9 to +47.9 ps and its hold from +7.3 to +9.5 ps, each now within a picosecond
+of what the flow repaired to. The margins were then set on the spread measured after:
+
+- power-10 took the swap's and the ECO's setup margins to 30 ps (20 ps and 10 ps for flat timing) and
+  the ECO hold margin to 5 ps. Sign-off read setup +28.8 ps and hold +5.2 ps, but the top's own
+  leakage stayed where it was, 2.303 mW against power-8's 2.294 mW, of which 2.062 mW is in the
+  SRAMs: the swaps at 48 ps had already taken all but 0.24 mW of the logic's leakage.
+- power-11 keeps the setup margins at 48 ps and the hold margin at 5 ps. Sign-off read setup
+  +47.9 ps in func and mbist and +48.8 ps in shift, hold +5.2 ps at FF; the flow's swap stage, one
+  corner loaded as in sign-off, +47.9 ps, and its last hold pass +5.2 ps. The final report, which
+  loads both corners, read +40.8 ps on ``u_tile_5`` to ``scan_out[6]``: with both corners loaded the
+  port budgets count from another reference register (``runs/top-22.rst``). The top's own cells draw 11.80 mW with 2.320 mW of leakage (power-8: 11.70 mW, 2.294 mW),
+  524 SLVT cells among them against 155.
+
+.. code-block:: text
+
+   top's own cells, sign-off power at the workload (--only slack,electrical,power)
+   group            power-8: cells  dynamic  leakage mW    power-10: cells  dynamic  leakage    power-11: cells  dynamic  leakage
+   SRAM macros                 16    3.285    2.062                   16    3.285    2.062                  16    3.285    2.062
+   flops                     6842    2.680    0.078                 6842    2.678    0.070                6842    2.678    0.070
+   clock tree                 701    2.904    0.045                  774    2.980    0.047                 774    2.980    0.047
+   SLVT logic                 155    0.001    0.015                  355    0.002    0.033                 524    0.004    0.050
+   other logic              27468    0.531    0.093                27235    0.532    0.090               27066    0.530    0.091
+   total                           11.695 mW (2.294)                     11.779 mW (2.303)                    11.798 mW (2.320)
+
+Against power-8, power-11 gains 14 ps of sign-off setup and gives up 2.1 ps of hold, which now
+stands on a measured spread of 0.6 ps, for 0.1 mW of power. The clock tree group holds 73 more
+cells: the ECO's clock trim swapped 67 flavours instead of 52, and its hold repair at FF started from
+-8.6 ps.
+
 Layout runs
 -----------
 
@@ -145,6 +208,20 @@ Layout runs
    * - power-8
      - The swap stage leaves the 23 cells that drive the tiles' ``rst_n`` pins
      - Flow setup +46.7 ps, hold +10.1 ps at FF; SLVT cells 451 of 35,166
+   * - power-9
+     - Stages on routed wires take OpenROAD's extraction
+     - Flow setup +47.9 ps, hold +10.1 ps; sign-off (slack and electrical) +47.9 ps and +9.5 ps;
+       tile +54.3 and +11.9 in the flow, +54.6 and +11.9 at sign-off; 35,875 cells, SLVT 783
+   * - power-10
+     - Swap and ECO setup margins 30 ps, ECO hold margin 5 ps
+     - Sign-off setup +28.8 ps, hold +5.2 ps; 35,206 cells, SLVT 630; the top's own leakage
+       2.303 mW, power 11.78 mW (tiles left out)
+   * - power-11
+     - Setup margins back to 48 ps, hold margin 5 ps
+     - Sign-off setup +47.9 ps, hold +5.2 ps; flow +47.9 ps (swap stage) and +5.2 ps; 35,206 cells,
+       SLVT 800
+       (524 in sign-off's power groups, which leave clock cells out); the top's own leakage
+       2.320 mW, power 11.80 mW (tiles left out)
 
 Sign-off of power-5
 -------------------
