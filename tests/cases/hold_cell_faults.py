@@ -28,9 +28,15 @@ if fault == "paths_cut":
     cut = next(number for number in range(len(kept) // 2, len(kept)) if kept[number].startswith("Startpoint:"))
     write(".paths", "".join(kept[:cut]))
 elif fault == "path_cut":
-    # Cut inside a path, as a session stopped while writing would leave it
+    # Cut inside a path, as a session stopped while writing would leave it:
+    # ten lines into the first path that starts in the second half, before its
+    # slack line. Halving the file alone fell between two paths on one layout.
     kept = lines(".paths")
-    write(".paths", "".join(kept[:len(kept) // 2]))
+    start = next(number for number in range(len(kept) // 2, len(kept)) if kept[number].startswith("Startpoint:"))
+    if not any("slack (" in line for line in kept[start:start + 10]):
+        write(".paths", "".join(kept[:start + 10]))
+    else:
+        sys.exit("path_cut: a path shorter than ten lines")
 elif fault == "no_slack":
     # A path whose slack line is gone
     kept = lines(".paths")
