@@ -73,3 +73,7 @@ power-8,2026-12-27,5f9dedf,rasterizer,GDS,46.7,0.0,10.1,0,0,35166,5537.4,the swa
 power-9,2026-12-27,working tree,rasterizer,GDS,47.9,0.0,10.1,0,0,35875,,stages on routed wires take OpenROAD's extraction; sign-off (slack and electrical) +47.9 ps and +9.5 ps; flow and sign-off parasitics equal at every endpoint; see runs/power-1.rst
 power-10,2026-12-27,working tree,rasterizer,GDS,26.5,0.0,5.2,0,0,35206,,setup margins 30 ps and ECO hold margin 5 ps; sign-off +28.8 ps and +5.2 ps; the top's own leakage 2.303 mW against power-8's 2.294
 power-11,2026-12-27,working tree,rasterizer,GDS,40.8,0.0,5.2,0,0,35206,,setup margins 48 ps and ECO hold margin 5 ps; sign-off +47.9 ps and +5.2 ps; the top's own cells 11.80 mW with 2.320 mW of leakage
+signoff-8a-tile,2026-12-27,1955ea2,histogram_tile,sign-off,54.6,0.0,11.9,0,0,17117,3020.1,make signoff on a clean clone: SIGNOFF OPEN with only the die-area goal; IR 0.27%; power 5.12 mW; see runs/signoff-8.rst
+signoff-8a-top,2026-12-27,1955ea2,rasterizer,sign-off,33.9,0.0,7.3,0,0,35166,5537.4,same run: SIGNOFF OPEN with only the die-area goal and levels; power 72.7 mW; leakage 2.29 mW; IR 0.77%; own checks pass; 699 hold cells
+signoff-8b-tile,2026-12-27,3dac875,histogram_tile,sign-off,54.6,0.0,11.9,0,0,17117,3020.1,make signoff on a clean clone after the extraction change: SIGNOFF OPEN with only the die-area goal; see runs/signoff-8.rst
+signoff-8b-top,2026-12-27,3dac875,rasterizer,sign-off,47.9,0.0,5.2,0,0,35206,5477.3,same run: SIGNOFF OPEN with only the die-area goal and levels; power 72.8 mW; leakage 2.32 mW; IR 0.84%; 250 hold cells; the hold-cell path-cut self-test failed on its fault and was fixed
