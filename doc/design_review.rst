@@ -217,7 +217,9 @@ read multiplexer, threshold swaps for leakage, ECO 1 folded) gave the rows P1 to
      - high
      - The swap stage (``flow/vt_swap.tcl``) times func, shift and mbist at SS in one session and
        keeps a swap only where the worst slack through the cell and its drivers stays at 48 ps
-       (sign-off's 20 ps and the largest measured spread, 28 ps). Sequential cells, clock gates and
+       (sign-off's 20 ps and the largest spread measured on the router's own extraction, 28 ps; on
+       OpenROAD's extraction, which the flow now takes, the spread is under 1 ps, and a margin of
+       30 ps saved no leakage). Sequential cells, clock gates and
        every cell on a clock net are left alone, and so are the cells that drive the tiles'
        ``rst_n`` pins, whose max delay to the tiles' registers only flat timing sees. The stage runs
        after the ECO's repairs and clock trim, which it cannot move since it changes no clock cell,

@@ -28,7 +28,7 @@ hold constraints at some inputs move by up to 31 ps at SS (``scan_in[2]``) and 1
 (``acq_tdata[71]``), where the ECO's hold repair added delay cells (``runs/signoff-6.rst``).
 
 Revision B, which is laid out but not yet released, folds ECO 1 into the sources and
-lays out both levels anew for power (``runs/power-1.rst``, ``runs/signoff-7.rst``). Its ports, pin
+lays out both levels anew for power (``runs/power-1.rst``, ``runs/signoff-8.rst``). Its ports, pin
 order, pin sides, clock pin corner, interface, port budgets and IDCODE (0x15241001) are those of
 release 1.2, so software and test programs see no difference. What integration sees is the outline.
 

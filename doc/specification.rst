@@ -448,10 +448,11 @@ read through a multiplexer (Drain above), so its 2,304 flops are clocked once a 
 every advance, and its clock gates drop from 64 to 16. At both levels a stage after the last setup
 repair swaps SLVT and LVT logic cells one threshold flavour up wherever the worst slack through the
 cell stays at least 48 ps in every mode at SS (sign-off's 20 ps and the largest spread measured
-between the flow and sign-off, ``runs/power-1.rst``). The cells that drive the tiles' ``rst_n`` pins
-are left alone, since the reset's 900 ps max delay runs on to the tiles' registers, which the top sees
-only through the tile's view. The tile's outline then follows from its smaller
-area (99.792 x 49.950 um), and the top's die from the tile (458.352 x 333.990 um). Ports, pins, pin
+between the flow and sign-off while the flow used the router's own extraction; the flow now takes
+OpenROAD's, which equals sign-off's, ``runs/power-1.rst``). The cells that drive the tiles' ``rst_n``
+pins are left alone, since the reset's 900 ps max delay runs on to the tiles' registers, which the top
+sees only through the tile's view. The tile's outline then follows from its smaller area
+(99.792 x 49.950 um), and the top's die from the tile (458.352 x 333.990 um). Ports, pins, pin
 sides, the clock pin corner, the interface and the IDCODE (0x15241001) are those of release 1.2.
 
 Verification

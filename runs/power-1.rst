@@ -160,7 +160,8 @@ of what the flow repaired to. The margins were then set on the spread measured a
    total                           11.695 mW (2.294)                     11.779 mW (2.303)                    11.798 mW (2.320)
 
 Against power-8, power-11 gains 14 ps of sign-off setup and gives up 2.1 ps of hold, which now
-stands on a measured spread of 0.6 ps, for 0.1 mW of power. The clock tree group holds 73 more
+stands on a measured spread of 0.6 ps, for 0.1 mW of power. ``make hold-cells`` counts 250 hold cells
+in power-11's top against 699 in power-8's (``runs/signoff-8.rst``). The clock tree group holds 73 more
 cells: the ECO's clock trim swapped 67 flavours instead of 52, and its hold repair at FF started from
 -8.6 ps.
 
