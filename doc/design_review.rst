@@ -196,7 +196,7 @@ read multiplexer, threshold swaps for leakage, ECO 1 folded) gave the rows P1 to
      - release 1.2's ``signoff/rasterizer_eco1.toml``: crossings; since revision B
        ``signoff/rasterizer.toml``: crossings
    * - E4
-     - Dropped waveform packets can reach 65,536 in about 2 ms, so "every event exactly once" fails
+     - Dropped waveform packets can reach 65,536 in about 84 us, so "every event exactly once" fails
        in a long interval.
      - low
      - The rule holds for intervals of at most 65,535 events of one kind, and 65,535 reads as at

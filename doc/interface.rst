@@ -155,7 +155,8 @@ add one to bins 10, 11, 12 and 13 of column 4. A count reaches at most 256, so i
 
 Batches are sent in the order in which their waveforms arrived. The two halves of the corner-turn
 buffer hold one batch each, so at most two batches wait between input and output. While both are
-occupied and the reader is busy, ``acq_tready`` falls once the 8-entry input FIFO is full.
+occupied and the reader is busy, ``acq_tready`` falls once 9 beats wait in the input FIFO (8 entries
+and its head register).
 
 Throughput
 ----------
@@ -177,7 +178,7 @@ apply from the next batch, as always.
 Resets
 ------
 
-Each reset must be held low for at least 10.24 ns (8 ``acq_clk`` cycles, 11 ``clk`` cycles), with both
+Each reset must be held low for at least 10.24 ns (8 ``acq_clk`` cycles, or 10.9 ``clk`` cycles), with both
 ``clk`` and ``acq_clk`` running. ``jtag_trst_n`` must be low for at least 10 ns and needs no clock.
 Each reset takes effect at the next edges of the clocks it reaches, and the logic comes out of reset a
 few cycles after the pin rises.
@@ -197,13 +198,18 @@ few cycles after the pin rises.
      - Clears the input FIFO and the parser. Beats in the FIFO and the packet in progress are lost,
        without being counted. Waveforms already written to the buffer stay, and the batch being
        collected continues with the next waveform after the reset. Batches being read and sent are
-       not affected.
+       not affected, and the configuration in force (batch length and offset for the next batch) is
+       kept.
    * - ``jtag_trst_n``
      - Puts the test access port in Test-Logic-Reset with IDCODE selected and clears MBIST_CTRL.
        A running self-test carries on, and traffic is not affected.
 
-During either of the first two resets, and until both domains are out of reset, ``acq_tready`` is low.
-It falls on a rising edge of ``acq_clk`` no later than the logic behind it enters reset, so no beat is
+In the first three ``acq_clk`` edges of a reset, ``acq_tready`` can still take beats, and can rise there
+when an earlier reset's release completes. Such beats are lost with the FIFO. After that, and until
+both domains are out of reset, ``acq_tready`` is low. It rises again 8 to 14 ns after the later of
+``rst_n`` and ``acq_rst_n`` rises (two ``clk`` synchronizer stages, five link-delay stages, two
+``acq_clk`` synchronizer stages and the ``acq_tready`` register, with a third stage in a synchronizer
+that goes metastable). It falls on a rising edge of ``acq_clk`` no later than the logic behind it enters reset, so no beat is
 ever accepted by logic in reset. The last beats accepted before ``acq_tready`` falls are lost with the
 rest of the FIFO. Which of the last waveforms had reached the buffer when an ``acq_rst_n`` arrived
 depends on timing: the lost waveforms are the last ones accepted, never one from the middle.
@@ -234,7 +240,8 @@ All registers shift least significant bit first.
    * - MBIST_CTRL
      - 1000
      - 1
-     - Bit 0 start, written at Update-DR, captures its value
+     - Bit 0 start, written at Update-DR, captures its value. Test-Logic-Reset entered by TMS leaves
+       it as it is.
    * - MBIST_STATUS
      - 1001
      - 18
@@ -258,7 +265,8 @@ Loading STATUS_CLEAR takes the same snapshot and restarts all three counters at 
 is taken. An event at that edge counts in the new interval, so its counter reads 1 there. The
 snapshots of successive STATUS_CLEAR loads therefore count every event exactly once, as long as no
 interval holds more than 65,535 events of one kind. A reading of 65,535 means at least that many,
-which dropped waveform packets can reach in about 2 ms. A STATUS snapshot gives the counts since the
+which dropped waveform packets can reach in about 84 us (one-beat packets at the full acquisition
+rate). A STATUS snapshot gives the counts since the
 last STATUS_CLEAR or ``rst_n`` and clears nothing, so a host that adds up readings must add the
 STATUS_CLEAR ones alone. The snapshot that the port takes to level its handshake after either reset
 never clears.
@@ -275,9 +283,9 @@ sequence is:
 3. Every complete batch already in the buffer is read and sent whole, and the output empties, ending
    with the ``hist_tlast`` of the last such batch being taken.
 4. March C- runs on all 16 macros at once, with a solid and a checkerboard background, in 5,120
-   operations and about 5,200 core cycles.
-5. done rises, busy falls, and traffic resumes with both halves empty, starting with the packet that
-   waited in the input FIFO.
+   operations. done rises 5,120 to 5,200 core cycles after steps 1 to 3 are complete.
+5. done rises, busy falls, and traffic resumes with both halves empty and the configuration in force
+   kept, starting with the packet that waited in the input FIFO.
 
 busy is high from the start until done. done and fail stay until the next start or ``rst_n``. Bit
 8h+m of fail is set when macro m of half h (A = 0, B = 1) returned a wrong word. With ``hist_tready``
@@ -310,6 +318,7 @@ Where requests meet
        next interval. Each event is in exactly one STATUS_CLEAR snapshot.
    * - STATUS_CLEAR in flight when ``rst_n`` or ``jtag_trst_n`` ends
      - Free: the three counters restart together or none does. A load made after a capture with
-       valid at 1 that followed both resets always restarts them.
+       valid at 1 that followed both resets always restarts them. So does a load made 10 ns or more
+       after ``rst_n`` rises.
    * - Writer and reader in the buffer
      - Never meet: they always work in different halves, and the self-test runs alone.

@@ -265,9 +265,10 @@ cycle and could, for instance, advance the waveform count while suppressing the 
 The asynchronous FIFO and the parser belong to both domains, so either reset clears both FIFO
 pointers, both pointer synchronizers, ``acq_input`` and the parser. ``acq_tready`` comes from an
 ``acq_clk`` register and falls first. The acquisition-side logic enters reset on the same edge or
-later, and the parser and the FIFO's read side only after ``acq_tready`` has fallen. ``acq_tready``
-holds for the first three ``acq_clk`` edges of a reset, and rises again only when both domains are out
-of reset and the read side's running flag has crossed into ``acq_clk``.
+later, and the parser and the FIFO's read side only after ``acq_tready`` has fallen. In the first three
+``acq_clk`` edges of a reset ``acq_tready`` can still take beats, and can rise there when an earlier
+reset's release completes. After that it is low, and it rises again only when both domains are out of
+reset and the read side's running flag has crossed into ``acq_clk``.
 
 The minimum reset length follows from the synchronizer depths. Let Ta = 1.28 ns and Tc = 0.941 ns,
 and let the pin fall at time 0. A ``reset_sync`` output follows its pin after two edges, or three when
@@ -293,8 +294,9 @@ The read side stops loading before the write pointer can jump back to 0, which h
 the earliest, so no entry is read across that jump. The parser enters reset at least 1.47 ns after
 ``acq_tready`` has fallen. On release, ``acq_tready`` rises only when both reset pins are seen high in
 ``acq_clk`` and the read side's running flag, brought back through a ``sync_bit``, is high. That is a
-handshake and needs no timing budget, and ``acq_tready`` returns about 8 to 12 ns after the later pin
-rises.
+handshake and needs no timing budget, and ``acq_tready`` returns 8 to 14 ns after the later pin rises
+(two ``clk`` synchronizer stages, five link-delay stages, two ``acq_clk`` synchronizer stages and the
+``acq_tready`` register, with a third stage in a synchronizer that goes metastable).
 
 The binding condition is that the running flag must read low in ``acq_clk`` before ``acq_tready`` can
 rise again. The read side's reset flag is set by 8Tc = 7.53 ns, so a reset must last at least 7.53 ns.
