@@ -84,13 +84,14 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks a
 set_false_path -hold -from [get_clocks acq_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks acq_clk]
 
-# jtag_tck and clk are asynchronous. The MBIST start, busy and done bits and
-# the status request and acknowledge pass through two-flop synchronizers, and
-# the words that they guard are stable while read, so each path keeps the same
-# bound and no hold check. The clear qualifier is one of those words: the core
-# reads it two core cycles or more after it changes, in the cycle in which the
-# synchronized request first differs from the acknowledge, and the bound keeps
-# its path well inside that.
+# jtag_tck and clk are asynchronous. Every bit between them passes through a
+# two-flop synchronizer of its own: the MBIST start and Gray-coded state, the
+# fail bits, the status request, acknowledge, valid and snapshot. The core
+# changes a guarded word two core edges or more away from a change of its
+# qualifier, so each path keeps the same bound, below one core period, and no
+# hold check. The clear qualifier is the one word read without a synchronizer:
+# the core reads it at the take, two core cycles or more after it changes, and
+# the bound keeps its path well inside that.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]

@@ -9,7 +9,8 @@ plan (or why nothing did) and the test or run that covers it. Bench runs are nam
 interface and RTL, which gave the rows E1 to E5. Their bench runs were those of the patched copy's
 design description in release 1.2 (commit 7be2699), and are those of ``designs/rasterizer.json``
 since revision B folded the patch into the RTL. The plan of revision B (the tile's drain through a
-read multiplexer, threshold swaps for leakage, ECO 1 folded) gave the rows P1 to P4.
+read multiplexer, threshold swaps for leakage, ECO 1 folded) gave the rows P1 to P4, and a reading of
+its test clock crossing the row P5.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,16 @@ read multiplexer, threshold swaps for leakage, ECO 1 folded) gave the rows P1 to
      - The index has no reset and is set only by a load, like the shadow.
      - The tile's unit bench resets with advances owed at random points and requires at least two
        such resets a run; the mutant with a reset index fails it
+   * - P5
+     - A capture of MBIST_STATUS or STATUS mixes two sides of a core edge: busy and done cross through
+       two synchronizers and change at one edge, so busy 0 and done 0 can be read at the end of a run;
+       the fail bits and the snapshot are captured without a synchronizer under qualifiers that lag a
+       ``rst_n`` or a start by up to three ``jtag_tck`` edges, so a failed run can read as passed and
+       counts can be read half cleared.
+     - high
+     - busy and done leave as one Gray-coded state, every bit read by the port has a synchronizer of
+       its own, and the core keeps the fail bits and the snapshot two edges away from every change of
+       their qualifiers (:doc:`specification`, Test).
+     - ``tests/units/tap_crossing_tb.sv`` (random path skew up to 900 ps per bit and metastable first
+       stages, captures swept across the end of a run, starts, ``rst_n`` and takes) and its patches in
+       ``tests/cases/crossing_mutants``, each of which must fail it

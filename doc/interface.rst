@@ -313,6 +313,13 @@ Where requests meet
      - The self-test stops, done stays 0, and the buffer is empty.
    * - STATUS snapshot against a counter increment
      - The three counts come from one clock edge, before or after the increment.
+   * - End of a self-test, a start or ``rst_n`` against an MBIST_STATUS capture
+     - The reading is busy 1 with done 0, or done 1 with the run's fail bits, or busy, done and fail
+       all 0 once the start or ``rst_n`` has passed. Never busy and done both 0 between a run and its
+       done, and never done 1 with other fail bits.
+   * - ``rst_n`` against a STATUS capture
+     - valid 0, or counts from one clock edge. valid reads 0 from ``rst_n`` until about 4 ns after
+       the core leaves reset.
    * - STATUS_CLEAR against a counter increment
      - Fixed: an event up to the restart edge is in the snapshot, an event at or after it in the
        next interval. Each event is in exactly one STATUS_CLEAR snapshot.

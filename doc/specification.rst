@@ -328,6 +328,28 @@ per background. Its start and the handling of traffic around it are in :doc:`int
 ensures that no accepted waveform is lost without being counted, that every complete batch is sent
 whole, and that the self-test never starts on its own after a power-up with ``jtag_tck`` stopped.
 
+The test access port reads the self-test's state and fail bits and the STATUS snapshot from the core,
+and every one of those bits enters ``jtag_tck`` through a ``sync_bit`` of its own. A capture must never
+mix the two sides of a core edge, which no simulation shows, since it has no path skew and no
+metastability. We keep readings whole by ordering the core's changes instead:
+
+* busy and done leave ``mbist`` as one Gray-coded state (00 idle, 01 busy, 11 done, 10 idle), so every
+  change alters one bit. At ``rst_n`` the state steps from done through 10 to 00.
+* The fail bits are final three edges before the state becomes done, and clear two edges after it
+  leaves done, at a start or at ``rst_n``.
+* A take loads the snapshot at edge E (and at E+1 for a clear), and the acknowledge toggles at E+3. At
+  ``rst_n`` a third qualifier, ``snapshot_valid``, falls at once, the snapshot and the acknowledge
+  clear two edges later, and ``snapshot_valid`` rises again two edges after their last clearing edge.
+  The port's valid is the synchronized acknowledge equal to its request, and the synchronized
+  ``snapshot_valid``.
+
+Each path is held under 900 ps, less than one core period, so two changes two core edges apart
+(1.88 ns) arrive in their order with about 1 ns between them, and a ``jtag_tck`` edge that catches the
+later one has the earlier one settled. After ``rst_n`` the levelling snapshot is taken two edges after
+the core leaves reset and acknowledged three edges later, and ``levelled`` is set by the tenth core
+edge after the pin rises (9.4 ns). A STATUS_CLEAR load made 10 ns or more after the pin rises reaches
+the core at least two edges later, so it always restarts the counters.
+
 Floorplan
 ---------
 

@@ -285,8 +285,10 @@ module corner_buffer
     assign odd_wrong = capture_expect[1] ? ~&odd_bits : |odd_bits;
     assign mismatch = capture_check & (even_wrong | odd_wrong);
 
+    // mbist_clear also follows rst_n, two edges late, so the bits stay while the test access
+    // port may still see done
     always_ff @(posedge clk) begin
-      if (!rst_n || mbist_clear) begin
+      if (mbist_clear) begin
         mbist_fail[index] <= 1'b0;
       end else if (mismatch) begin
         mbist_fail[index] <= 1'b1;
@@ -298,7 +300,8 @@ module corner_buffer
   enabled_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !access_mbist |-> $countones(access_enable) <= ENABLED_LIMIT);
 
-  compare_in_time: assert property (@(posedge clk) COMPARE_LATENCY <= MBIST_LATENCY);
+  // The last compare lands two edges or more before mbist raises done
+  compare_in_time: assert property (@(posedge clk) COMPARE_LATENCY + 2 <= MBIST_LATENCY);
 
   halves_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !mbist_active |-> !(write_valid & read_valid & (write_half == read_half)));

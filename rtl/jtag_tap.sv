@@ -5,6 +5,11 @@
 // All data registers share one shift register, whose length follows the instruction.
 // STATUS and STATUS_CLEAR both ask the core for a snapshot by a toggle of status_request; beside
 // it, status_clear tells the core whether the snapshot also restarts the counters.
+// Every signal read from the core passes through a two-stage synchronizer of its own, so all of
+// them are sampled at the same jtag_tck edges. The core orders its changes so that readings stay
+// coherent: the self-test state is Gray coded, the fail bits and the snapshot change only two
+// core edges or more after their qualifier has fallen and before it rises, and the crossing
+// bound keeps those edges apart (see mbist and status_counters).
 module jtag_tap
   import rasterizer_pkg::*;
 (
@@ -14,12 +19,12 @@ module jtag_tap
   input  logic                            jtag_tdi,
   output logic                            jtag_tdo,
   output logic                            mbist_start,
-  input  logic                            mbist_busy,
-  input  logic                            mbist_done,
+  input  logic [1:0]                      mbist_state,
   input  logic [MACROS-1:0]               mbist_fail,
   output logic                            status_request,
   output logic                            status_clear,
   input  logic                            status_acknowledge,
+  input  logic                            snapshot_valid,
   input  logic [3*STATUS_COUNT_WIDTH-1:0] status_snapshot
 );
 
@@ -63,9 +68,13 @@ module jtag_tap
   logic [STATUS_LENGTH-1:0] data_capture;
   logic [STATUS_LENGTH-1:0] data_shift_next;
   logic                     start;
+  logic [1:0]               state_sync;
   logic                     busy_sync;
   logic                     done_sync;
+  logic [MACROS-1:0]        fail_sync;
   logic                     acknowledge_sync;
+  logic                     snapshot_valid_sync;
+  logic [3*STATUS_COUNT_WIDTH-1:0] snapshot_sync;
   logic                     status_valid;
   logic                     tdo;
 
@@ -137,18 +146,22 @@ module jtag_tap
     end
   end
 
-  // Core-side status
-  sync_bit u_busy_sync (
-    .clk(jtag_tck),
-    .data_in(mbist_busy),
-    .data_out(busy_sync)
-  );
+  // Core-side status, each bit through its own synchronizer
+  for (genvar index = 0; index < 2; index++) begin : gen_state_sync
+    sync_bit u_sync (
+      .clk(jtag_tck),
+      .data_in(mbist_state[index]),
+      .data_out(state_sync[index])
+    );
+  end
 
-  sync_bit u_done_sync (
-    .clk(jtag_tck),
-    .data_in(mbist_done),
-    .data_out(done_sync)
-  );
+  for (genvar index = 0; index < MACROS; index++) begin : gen_fail_sync
+    sync_bit u_sync (
+      .clk(jtag_tck),
+      .data_in(mbist_fail[index]),
+      .data_out(fail_sync[index])
+    );
+  end
 
   sync_bit u_acknowledge_sync (
     .clk(jtag_tck),
@@ -156,11 +169,27 @@ module jtag_tap
     .data_out(acknowledge_sync)
   );
 
-  assign status_valid = acknowledge_sync == status_request;
+  sync_bit u_snapshot_valid_sync (
+    .clk(jtag_tck),
+    .data_in(snapshot_valid),
+    .data_out(snapshot_valid_sync)
+  );
+
+  for (genvar index = 0; index < 3 * STATUS_COUNT_WIDTH; index++) begin : gen_snapshot_sync
+    sync_bit u_sync (
+      .clk(jtag_tck),
+      .data_in(status_snapshot[index]),
+      .data_out(snapshot_sync[index])
+    );
+  end
+
+  // Self-test state: 00 idle, 01 busy, 11 done, 10 idle
+  assign busy_sync = state_sync == 2'b01;
+  assign done_sync = state_sync == 2'b11;
+  assign status_valid = acknowledge_sync == status_request && snapshot_valid_sync;
 
   // Data registers
-  // The fail bits and the snapshot are stable while their qualifier is seen, so they are
-  // captured without a synchronizer, and read as zeros otherwise.
+  // The fail bits read as zeros while done is not set, and the snapshot while valid is not.
   always_comb begin
     data_capture = '0;
     case (instruction)
@@ -173,11 +202,11 @@ module jtag_tap
       MBIST_STATUS: begin
         data_capture[0] = busy_sync;
         data_capture[1] = done_sync;
-        data_capture[MBIST_STATUS_LENGTH-1:2] = done_sync ? mbist_fail : '0;
+        data_capture[MBIST_STATUS_LENGTH-1:2] = done_sync ? fail_sync : '0;
       end
       STATUS, STATUS_CLEAR: begin
         data_capture[0] = status_valid;
-        data_capture[STATUS_LENGTH-1:1] = status_valid ? status_snapshot : '0;
+        data_capture[STATUS_LENGTH-1:1] = status_valid ? snapshot_sync : '0;
       end
       default: begin
       end

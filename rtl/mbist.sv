@@ -3,6 +3,11 @@
 // we take over the macros and run March C- on all 16 at once, first on a solid background and
 // then on a checkerboard. The buffer compares the reads, so we wait MBIST_LATENCY cycles after
 // the last operation before raising done and handing the macros back.
+// The test access port brings busy, done and the fail bits across through synchronizers of its
+// own. busy and done leave as one Gray-coded state, so that every change alters one bit, and the
+// fail bits are final two edges or more before the state becomes done and clear two edges after
+// it leaves done (at a start or rst_n), so that no jtag_tck edge can see them change while the
+// synchronized state reads done.
 module mbist
   import rasterizer_pkg::*;
 (
@@ -13,8 +18,7 @@ module mbist
   input  logic                     traffic_idle,
   output logic                     mbist_request,
   output logic                     mbist_active,
-  output logic                     mbist_busy,
-  output logic                     mbist_done,
+  output logic [1:0]               mbist_state,
   output logic                     mbist_clear,
   output logic                     mbist_enable,
   output logic                     mbist_write,
@@ -29,13 +33,21 @@ module mbist
   localparam logic [ADDRESS_WIDTH-1:0] LAST_ADDRESS = '1;
   localparam logic [ADDRESS_WIDTH-1:0] FLUSH_END = ADDRESS_WIDTH'(MBIST_LATENCY - 1);
 
+  // Self-test state; LEAVING is idle, taken from FINISHED at rst_n and left for IDLE at the next
+  // edge, so that each step changes one bit
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] RUNNING = 2'b01;
+  localparam logic [1:0] FINISHED = 2'b11;
+  localparam logic [1:0] LEAVING = 2'b10;
+
   logic                     start_sync;
   logic                     start_previous;
   logic                     start;
+  logic [1:0]               state;
   logic                     busy;
   logic                     active;
   logic                     issuing;
-  logic                     done;
+  logic                     clear_request;
   logic                     clear;
   logic                     flushed;
   logic                     sequencer_clk;
@@ -76,20 +88,36 @@ module mbist
 
   // Run control
   assign flushed = active & !issuing & (count == FLUSH_END);
+  assign busy = state == RUNNING;
+
+  // A start can't come at the edge after a reset of one edge, since start_previous is still 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= (state == FINISHED) ? LEAVING : IDLE;
+    end else begin
+      case (state)
+        IDLE, FINISHED: begin
+          if (start) begin
+            state <= RUNNING;
+          end
+        end
+        RUNNING: begin
+          if (flushed) begin
+            state <= FINISHED;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
       active <= 1'b0;
       issuing <= 1'b0;
-      done <= 1'b0;
-      clear <= 1'b0;
     end else begin
-      clear <= start;
-      if (start) begin
-        busy <= 1'b1;
-        done <= 1'b0;
-      end
       if (busy & !active & traffic_idle) begin
         active <= 1'b1;
         issuing <= 1'b1;
@@ -98,11 +126,15 @@ module mbist
         issuing <= 1'b0;
       end
       if (flushed) begin
-        busy <= 1'b0;
         active <= 1'b0;
-        done <= 1'b1;
       end
     end
+  end
+
+  // The fail bits clear two edges after a start or after rst_n falls, and so on while it is low
+  always_ff @(posedge clk) begin
+    clear_request <= start | !rst_n;
+    clear <= clear_request;
   end
 
   // March sequence
@@ -170,9 +202,8 @@ module mbist
   end
 
   assign mbist_request = busy;
-  assign mbist_busy = busy;
+  assign mbist_state = state;
   assign mbist_active = active;
-  assign mbist_done = done;
   assign mbist_clear = clear;
   assign mbist_enable = operation_enable;
   assign mbist_write = operation_write;

@@ -96,8 +96,7 @@ module rasterizer
   logic                              mbist_start;
   logic                              mbist_request;
   logic                              mbist_active;
-  logic                              mbist_busy;
-  logic                              mbist_done;
+  logic [1:0]                        mbist_state;
   logic                              mbist_clear;
   logic                              mbist_enable;
   logic                              mbist_write;
@@ -109,6 +108,7 @@ module rasterizer
   logic                              status_request;
   logic                              status_clear;
   logic                              status_acknowledge;
+  logic                              snapshot_valid;
   logic [3*STATUS_COUNT_WIDTH-1:0]   status_snapshot;
 
   assign scan_out = '0;
@@ -396,8 +396,7 @@ module rasterizer
     .traffic_idle(traffic_idle),
     .mbist_request(mbist_request),
     .mbist_active(mbist_active),
-    .mbist_busy(mbist_busy),
-    .mbist_done(mbist_done),
+    .mbist_state(mbist_state),
     .mbist_clear(mbist_clear),
     .mbist_enable(mbist_enable),
     .mbist_write(mbist_write),
@@ -416,7 +415,8 @@ module rasterizer
     .status_request(status_request),
     .status_clear(status_clear),
     .status_snapshot(status_snapshot),
-    .status_acknowledge(status_acknowledge)
+    .status_acknowledge(status_acknowledge),
+    .snapshot_valid(snapshot_valid)
   );
 
   jtag_tap u_jtag_tap (
@@ -426,12 +426,12 @@ module rasterizer
     .jtag_tdi(jtag_tdi),
     .jtag_tdo(jtag_tdo),
     .mbist_start(mbist_start),
-    .mbist_busy(mbist_busy),
-    .mbist_done(mbist_done),
+    .mbist_state(mbist_state),
     .mbist_fail(mbist_fail),
     .status_request(status_request),
     .status_clear(status_clear),
     .status_acknowledge(status_acknowledge),
+    .snapshot_valid(snapshot_valid),
     .status_snapshot(status_snapshot)
   );
 

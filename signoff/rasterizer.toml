@@ -127,8 +127,8 @@ reason = "synthesis renames unpacked-array registers and joins equal registers a
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_jtag_tap.start", "u_jtag_tap.status_request", "u_mbist.busy", "u_mbist.done", "u_status_counters.status_acknowledge"]
-reason = "Gray pointers of the input FIFO; the self-test start, busy and done, and the STATUS snapshot handshake, each through a sync_bit"
+from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_jtag_tap.start", "u_jtag_tap.status_request", "u_mbist.state", "u_corner_buffer.mbist_fail", "u_status_counters.status_acknowledge", "u_status_counters.snapshot_valid", "u_status_counters.status_snapshot"]
+reason = "Gray pointers of the input FIFO; the self-test start, its Gray-coded state and the fail bits, and the STATUS handshake with its valid and snapshot, each bit through a sync_bit; the core keeps a word's changes two core edges or more away from its qualifier's, which the unit bench tap_crossing_tb tests with random path skew and metastability"
 
 [[crossing]]
 scheme = "reset"
@@ -143,15 +143,9 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_corner_buffer.mbist_fail", "u_status_counters.status_snapshot"]
-to = ["u_jtag_tap.data_shift"]
-reason = "held data: the fail flags are captured only while the synchronized done is high, and the snapshot only when the synchronized acknowledge equals the request"
-
-[[crossing]]
-scheme = "qualified"
 from = ["u_jtag_tap.status_clear"]
 to = ["u_status_counters.clear_decision"]
-reason = "the clear qualifier changes with the request toggle and is read only in the cycle in which the synchronized request first differs from the acknowledge, two core cycles or more later"
+reason = "the clear qualifier changes with the request toggle and is read only at the take, when the synchronized request differs from the acknowledge, two core cycles or more later"
 
 [[crossing]]
 scheme = "other"

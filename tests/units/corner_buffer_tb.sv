@@ -283,6 +283,11 @@ module corner_buffer_tb;
       $error("fail landed %0d edges after the operation, expected %0d", latency, COMPARE_LATENCY);
       errors = errors + 1;
     end
+    if (latency + 2 > MBIST_LATENCY) begin
+      $error("fail landed %0d edges after the operation, too late for done %0d edges after it", latency,
+             MBIST_LATENCY);
+      errors = errors + 1;
+    end
     expect_fail(MACROS'(1) << fault_macro, "single fault");
 
     // Sticky through good reads; an unchecked read never fails
@@ -318,7 +323,7 @@ module corner_buffer_tb;
     read_group_at(0, 7, 1);
     repeat (READ_LATENCY + 1) step();
 
-    // Reset clears the fails
+    // The fails stay through rst_n, and mbist_clear alone clears them, in reset or out of it
     step();
     mbist_active = 1'b1;
     mbist_operation(1'b0, 0, 2'b00, 1'b1, 2'b10);
@@ -326,9 +331,23 @@ module corner_buffer_tb;
     expect_fail('1, "before reset");
     rst_n = 1'b0;
     mbist_active = 1'b0;
+    repeat (4) step();
+    expect_fail('1, "in reset");
+    mbist_clear = 1'b1;
     step();
+    expect_fail('0, "clear in reset");
+    rst_n = 1'b1;
     step();
-    expect_fail('0, "after reset");
+    mbist_active = 1'b1;
+    mbist_operation(1'b0, 0, 2'b00, 1'b1, 2'b10);
+    repeat (MBIST_LIMIT) step();
+    expect_fail('1, "after reset");
+    rst_n = 1'b0;
+    mbist_active = 1'b0;
+    step();
+    rst_n = 1'b1;
+    repeat (2) step();
+    expect_fail('1, "after a reset of one edge");
 
     if (checked_reads < 5000 || boundary_reads < 500) begin
       $error("too few reads checked: %0d, %0d at a word boundary", checked_reads, boundary_reads);

@@ -21,12 +21,12 @@ module jtag_tap_tb;
   logic                            jtag_tdi = 1'b0;
   logic                            jtag_tdo;
   logic                            mbist_start;
-  logic                            mbist_busy = 1'b0;
-  logic                            mbist_done = 1'b0;
+  logic [1:0]                      mbist_state = 2'b00;
   logic [MACROS-1:0]               mbist_fail = '0;
   logic                            status_request;
   logic                            status_clear;
   logic                            status_acknowledge = 1'b0;
+  logic                            snapshot_valid = 1'b1;
   logic [3*STATUS_COUNT_WIDTH-1:0] status_snapshot = '0;
 
   jtag_tap dut (.*);
@@ -161,15 +161,38 @@ module jtag_tap_tb;
     end
   endtask
 
-  // Core side of the status handshake, with an adjustable answer time
+  // Core inputs other than the acknowledge, driven together
+  typedef struct packed {
+    logic [1:0]                      state;
+    logic [MACROS-1:0]               fail;
+    logic                            valid;
+    logic [3*STATUS_COUNT_WIDTH-1:0] snapshot;
+  } core_t;
+
+  core_t core_now = '{state: 2'b00, fail: '0, valid: 1'b1, snapshot: '0};
+
+  task automatic drive_core(input core_t value);
+    core_now = value;
+    mbist_state = value.state;
+    mbist_fail = value.fail;
+    snapshot_valid = value.valid;
+    status_snapshot = value.snapshot;
+  endtask
+
+  // Core side of the status handshake, with an adjustable answer time. The snapshot is loaded two
+  // core cycles before the acknowledge toggles, as status_counters does.
   realtime answer_delay = 30.0;
   logic [3*STATUS_COUNT_WIDTH-1:0] next_snapshot = '0;
 
   always @(status_request) begin
     logic request_copy;
+    core_t answer;
     request_copy = status_request;
-    #(answer_delay);
-    status_snapshot = next_snapshot;
+    #(answer_delay - 2.0);
+    answer = core_now;
+    answer.snapshot = next_snapshot;
+    drive_core(answer);
+    #2.0;
     status_acknowledge = request_copy;
   end
 
@@ -197,6 +220,37 @@ module jtag_tap_tb;
     end
   end
 
+  // Every core input passes two synchronizer stages, so a change reaches a capture when it comes
+  // before the rising edge two ahead of Capture-DR, and not when it comes after that edge. The scan
+  // starts in Run-Test/Idle 5 ns before that edge.
+  core_t   core_later;
+  realtime core_delay;
+  event    core_change;
+
+  always @(core_change) begin
+    #(core_delay);
+    drive_core(core_later);
+  end
+
+  task automatic check_step(input string name, input int length, input core_t from, input core_t to,
+                            input logic [MAX_BITS-1:0] from_capture, input logic [MAX_BITS-1:0] to_capture);
+    core_later = to;
+    drive_core(from);
+    repeat (3) begin
+      step(1'b0);
+    end
+    core_delay = 6.0;
+    -> core_change;
+    check_register({name, ", changed after the edge"}, length, from_capture);
+    drive_core(from);
+    repeat (3) begin
+      step(1'b0);
+    end
+    core_delay = 4.0;
+    -> core_change;
+    check_register({name, ", changed before the edge"}, length, to_capture);
+  endtask
+
   // A load of STATUS or STATUS_CLEAR toggles the request and sets status_clear
   task automatic load_status(input logic [3:0] code, inout int toggles);
     expected_clear = code == STATUS_CLEAR;
@@ -214,6 +268,13 @@ module jtag_tap_tb;
     int toggles;
     logic [MAX_BITS-1:0] data_out;
     logic [MACROS-1:0] fail_pattern;
+    logic [MACROS-1:0] other_pattern;
+    core_t idle;
+    core_t busy;
+    core_t done;
+    core_t leaving;
+    core_t changed;
+    core_t steady;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -277,22 +338,36 @@ module jtag_tap_tb;
       errors = errors + 1;
     end
 
-    // MBIST_STATUS: fail reads 0 until done is seen
+    // MBIST_STATUS: each step of the self-test state, one bit at a time, two edges late; fail
+    // reads 0 unless done is seen, also in LEAVING while the fail bits still stand
     load_instruction(MBIST_STATUS);
     fail_pattern = MACROS'($urandom) | MACROS'(1);
-    mbist_busy = 1'b1;
-    mbist_fail = fail_pattern;
-    repeat (3) begin
-      step(1'b0);
-    end
-    check_register("MBIST_STATUS busy", MBIST_STATUS_LENGTH, MAX_BITS'(2'b01));
-    mbist_busy = 1'b0;
-    mbist_done = 1'b1;
-    repeat (3) begin
-      step(1'b0);
-    end
-    check_register("MBIST_STATUS done", MBIST_STATUS_LENGTH, MAX_BITS'({fail_pattern, 2'b10}));
-    mbist_done = 1'b0;
+    other_pattern = fail_pattern ^ (MACROS'($urandom) | MACROS'(1 << (MACROS - 1)));
+    idle = core_now;
+    idle.state = 2'b00;
+    idle.fail = fail_pattern;
+    busy = idle;
+    busy.state = 2'b01;
+    done = idle;
+    done.state = 2'b11;
+    leaving = idle;
+    leaving.state = 2'b10;
+    check_step("MBIST_STATUS idle to busy", MBIST_STATUS_LENGTH, idle, busy, '0, MAX_BITS'(2'b01));
+    check_step("MBIST_STATUS busy to done", MBIST_STATUS_LENGTH, busy, done, MAX_BITS'(2'b01),
+               MAX_BITS'({fail_pattern, 2'b10}));
+    check_step("MBIST_STATUS done to busy", MBIST_STATUS_LENGTH, done, busy, MAX_BITS'({fail_pattern, 2'b10}),
+               MAX_BITS'(2'b01));
+    check_step("MBIST_STATUS done to leaving", MBIST_STATUS_LENGTH, done, leaving,
+               MAX_BITS'({fail_pattern, 2'b10}), '0);
+    check_step("MBIST_STATUS leaving to idle", MBIST_STATUS_LENGTH, leaving, idle, '0, '0);
+
+    // The core never changes the fail bits while done; we do it here to time their synchronizers
+    changed = done;
+    changed.fail = other_pattern;
+    check_step("MBIST_STATUS fail while done", MBIST_STATUS_LENGTH, done, changed,
+               MAX_BITS'({fail_pattern, 2'b10}), MAX_BITS'({other_pattern, 2'b10}));
+    idle.fail = '0;
+    drive_core(idle);
     repeat (3) begin
       step(1'b0);
     end
@@ -316,7 +391,54 @@ module jtag_tap_tb;
     step(1'b0);
     step(1'b0);
     check_register("STATUS late answer", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
+
+    // Four cycles in Run-Test/Idle: an answer 44 ns after the falling edge of Update-IR reaches the
+    // capture, one of 46 ns does not (the core answers in under 10 ns)
+    answer_delay = 44.0;
+    next_snapshot = {$urandom, $urandom};
+    load_status(STATUS, toggles);
+    repeat (3) begin
+      step(1'b0);
+    end
+    check_register("STATUS after four cycles in Run-Test/Idle", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
+    answer_delay = 46.0;
+    next_snapshot = {$urandom, $urandom};
+    load_status(STATUS, toggles);
+    repeat (3) begin
+      step(1'b0);
+    end
+    check_register("STATUS answered too late for four cycles", STATUS_LENGTH, '0);
+    check_register("STATUS answered too late, captured again", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
+
+    // snapshot_valid and the snapshot, each two edges late; valid needs both qualifiers
+    steady = core_now;
+    changed = steady;
+    changed.valid = 1'b0;
+    check_step("STATUS snapshot_valid falls", STATUS_LENGTH, steady, changed, MAX_BITS'({steady.snapshot, 1'b1}),
+               '0);
+    check_step("STATUS snapshot_valid rises", STATUS_LENGTH, changed, steady, '0,
+               MAX_BITS'({steady.snapshot, 1'b1}));
+    changed = steady;
+    changed.snapshot = {$urandom, $urandom};
+    check_step("STATUS snapshot", STATUS_LENGTH, steady, changed, MAX_BITS'({steady.snapshot, 1'b1}),
+               MAX_BITS'({changed.snapshot, 1'b1}));
+    changed.valid = 1'b0;
+    next_snapshot = {$urandom, $urandom};
+    drive_core(changed);
     answer_delay = 30.0;
+    load_status(STATUS, toggles);
+    repeat (4) begin
+      step(1'b0);
+    end
+    check_register("STATUS answered while snapshot_valid is low", STATUS_LENGTH, '0);
+    changed = core_now;
+    changed.valid = 1'b1;
+    drive_core(changed);
+    repeat (3) begin
+      step(1'b0);
+    end
+    check_register("STATUS once snapshot_valid is high", STATUS_LENGTH, MAX_BITS'({next_snapshot, 1'b1}));
+
     load_instruction(IDCODE);
     load_instruction(MBIST_STATUS);
     if (status_request !== 1'(toggles)) begin

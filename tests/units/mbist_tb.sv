@@ -1,4 +1,4 @@
-// Unit testbench of mbist with a buffer model that lands compares MBIST_LATENCY cycles late
+// Unit testbench of mbist with a buffer model that lands compares two cycles before MBIST_LATENCY
 `timescale 1ns / 1ps
 
 module mbist_tb;
@@ -6,6 +6,12 @@ module mbist_tb;
 
   localparam int WORDS = 1 << ADDRESS_WIDTH;
   localparam int OPERATIONS = 2 * 10 * WORDS;
+  localparam int FAIL_LATENCY = MBIST_LATENCY - 2;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] RUNNING = 2'b01;
+  localparam logic [1:0] FINISHED = 2'b11;
+  localparam logic [1:0] LEAVING = 2'b10;
 
   logic                     clk = 1'b0;
   logic                     rst_n = 1'b0;
@@ -14,8 +20,7 @@ module mbist_tb;
   logic                     traffic_idle = 1'b0;
   logic                     mbist_request;
   logic                     mbist_active;
-  logic                     mbist_busy;
-  logic                     mbist_done;
+  logic [1:0]               mbist_state;
   logic                     mbist_clear;
   logic                     mbist_enable;
   logic                     mbist_write;
@@ -72,7 +77,8 @@ module mbist_tb;
     end
   endfunction
 
-  // Buffer model with one injected fault per chosen macro
+  // Buffer model with one injected fault per chosen macro, whose compares land at the latest edge
+  // that leaves the fail bits final two edges before done
   localparam int NONE = 0;
   localparam int STUCK_0 = 1;
   localparam int STUCK_1 = 2;
@@ -86,8 +92,8 @@ module mbist_tb;
   int fault_other [MACROS];
   int fault_bit [MACROS];
   logic [MACROS-1:0] fail = '0;
-  logic [MACROS-1:0] pending_fail [MBIST_LATENCY-1];
-  bit pending_valid [MBIST_LATENCY-1];
+  logic [MACROS-1:0] pending_fail [FAIL_LATENCY-1];
+  bit pending_valid [FAIL_LATENCY-1];
 
   int errors = 0;
   int operations_seen = 0;
@@ -97,6 +103,13 @@ module mbist_tb;
   bit active_was = 1'b0;
   bit done_was = 1'b0;
   int done_rises = 0;
+  int edge_count = 0;
+  int last_landing = 0;
+  int last_operation = 0;
+  logic [1:0] state_was = IDLE;
+  bit reset_was = 1'b0;
+  bit clear_cause = 1'b0;
+  bit clear_known = 1'b0;
 
   function automatic logic [WORD_WIDTH-1:0] read_word(int macro, int address);
     logic [WORD_WIDTH-1:0] word;
@@ -151,28 +164,74 @@ module mbist_tb;
     return faulty;
   endfunction
 
+  function automatic bit done();
+    return mbist_state == FINISHED;
+  endfunction
+
+  function automatic bit busy();
+    return mbist_state == RUNNING;
+  endfunction
+
   always @(posedge clk) begin
     logic [MACROS-1:0] mismatch;
     operation_t operation;
+    bit legal;
+    edge_count = edge_count + 1;
 
     // Outputs are judged from the first edge after reset has acted
     if (checking) begin
-      // Done must not be seen before every compare has landed
-      if (mbist_done && !done_was) begin
+      // The state steps one bit at a time: a start from idle or done, done at the end of a run,
+      // and at rst_n idle at once, from done through LEAVING
+      if (!reset_was) begin
+        legal = mbist_state === (state_was == FINISHED ? LEAVING : IDLE);
+      end else begin
+        case (state_was)
+          IDLE:     legal = mbist_state === IDLE || mbist_state === RUNNING;
+          RUNNING:  legal = mbist_state === RUNNING || mbist_state === FINISHED;
+          FINISHED: legal = mbist_state === FINISHED || mbist_state === RUNNING;
+          default:  legal = mbist_state === IDLE;
+        endcase
+      end
+      if (!legal) begin
+        $error("state %b after %b, rst_n %b at the edge", mbist_state, state_was, reset_was);
+        errors = errors + 1;
+      end
+
+      // mbist_clear is a start or rst_n low, two edges late
+      if (clear_known && mbist_clear !== clear_cause) begin
+        $error("mbist_clear %b, expected %b from the edge two before", mbist_clear, clear_cause);
+        errors = errors + 1;
+      end
+      clear_cause = !reset_was || (mbist_state == RUNNING && state_was != RUNNING);
+      clear_known = 1'b1;
+
+      // The fail bits must be final two edges before the state becomes done, and done comes
+      // MBIST_LATENCY edges after the last operation left mbist
+      if (done() && !done_was) begin
         done_rises = done_rises + 1;
-        for (int stage = 0; stage < MBIST_LATENCY - 1; stage++) begin
+        for (int stage = 0; stage < FAIL_LATENCY - 1; stage++) begin
           if (pending_valid[stage]) begin
             $error("done before the last compare landed");
             errors = errors + 1;
           end
         end
+        if (edge_count - 1 - last_landing < 2) begin
+          $error("done %0d edges after the last compare landed, expected 2 or more", edge_count - 1 - last_landing);
+          errors = errors + 1;
+        end
+        if (edge_count - 1 - last_operation != MBIST_LATENCY) begin
+          $error("done %0d edges after the last operation, expected %0d", edge_count - 1 - last_operation,
+                 MBIST_LATENCY);
+          errors = errors + 1;
+        end
       end
 
-      // Compares land MBIST_LATENCY cycles after the operation left mbist
-      if (pending_valid[MBIST_LATENCY-2]) begin
-        fail = fail | pending_fail[MBIST_LATENCY-2];
+      // Compares land FAIL_LATENCY cycles after the operation left mbist
+      if (pending_valid[FAIL_LATENCY-2]) begin
+        fail = fail | pending_fail[FAIL_LATENCY-2];
+        last_landing = edge_count;
       end
-      for (int stage = MBIST_LATENCY - 2; stage > 0; stage--) begin
+      for (int stage = FAIL_LATENCY - 2; stage > 0; stage--) begin
         pending_fail[stage] = pending_fail[stage-1];
         pending_valid[stage] = pending_valid[stage-1];
       end
@@ -185,6 +244,7 @@ module mbist_tb;
 
       if (mbist_enable) begin
         operations_seen = operations_seen + 1;
+        last_operation = edge_count - 1;
         if (!mbist_active) begin
           $error("operation while mbist_active is low");
           errors = errors + 1;
@@ -227,12 +287,8 @@ module mbist_tb;
         $error("mbist_active without mbist_request");
         errors = errors + 1;
       end
-      if (mbist_busy !== mbist_request) begin
+      if (busy() !== mbist_request) begin
         $error("busy and request differ");
-        errors = errors + 1;
-      end
-      if (mbist_done && mbist_busy) begin
-        $error("done and busy together");
         errors = errors + 1;
       end
     end
@@ -241,7 +297,9 @@ module mbist_tb;
     end
     traffic_was_idle = traffic_idle;
     active_was = mbist_active;
-    done_was = mbist_done;
+    done_was = done();
+    state_was = mbist_state;
+    reset_was = rst_n;
   end
 
   task automatic cycles(int count);
@@ -251,9 +309,16 @@ module mbist_tb;
   endtask
 
   task automatic expect_idle(string where);
-    if (mbist_request || mbist_active || mbist_busy || mbist_enable) begin
-      $error("%s: request %b active %b busy %b enable %b", where, mbist_request, mbist_active, mbist_busy,
+    if (mbist_request || mbist_active || busy() || mbist_enable) begin
+      $error("%s: request %b active %b state %b enable %b", where, mbist_request, mbist_active, mbist_state,
              mbist_enable);
+      errors = errors + 1;
+    end
+  endtask
+
+  task automatic expect_state(string where, logic [1:0] state, logic [MACROS-1:0] fail_expected);
+    if (mbist_state !== state || fail !== fail_expected) begin
+      $error("%s: state %b fail %h, expected %b %h", where, mbist_state, fail, state, fail_expected);
       errors = errors + 1;
     end
   endtask
@@ -266,22 +331,34 @@ module mbist_tb;
     mbist_start = 1'b1;
   endtask
 
-  // One complete run with the given faults
+  // One complete run with the given faults. The fail bits of the run before stay for two edges
+  // after the start edge and clear at the third.
   task automatic full_run(int faults, int idle_delay);
     logic [MACROS-1:0] faulty;
+    logic [MACROS-1:0] fail_before;
+    int waited;
     choose_faults(faults);
     faulty = faulty_macros();
     build_expected();
     operations_seen = 0;
     traffic_idle = 1'b0;
+    fail_before = fail;
     pulse_start();
-    cycles(4);
-    if (!mbist_request || !mbist_busy || mbist_done) begin
-      $error("start: request %b busy %b done %b", mbist_request, mbist_busy, mbist_done);
+    waited = 0;
+    while (!busy() && waited < 4) begin
+      cycles(1);
+      waited = waited + 1;
+    end
+    if (!mbist_request || !busy()) begin
+      $error("start: request %b state %b", mbist_request, mbist_state);
       errors = errors + 1;
     end
+    expect_state("start edge", RUNNING, fail_before);
+    cycles(1);
+    expect_state("one edge after start", RUNNING, fail_before);
+    cycles(1);
     if (fail != '0) begin
-      $error("sticky fails not cleared at start");
+      $error("sticky fails not cleared two edges after start");
       errors = errors + 1;
     end
     cycles(idle_delay);
@@ -290,7 +367,7 @@ module mbist_tb;
       errors = errors + 1;
     end
     traffic_idle = 1'b1;
-    wait (mbist_done);
+    wait (mbist_state == FINISHED);
     cycles(2);
     traffic_idle = 1'b0;
     expect_idle("after done");
@@ -305,6 +382,31 @@ module mbist_tb;
     runs_completed = runs_completed + 1;
   endtask
 
+  // rst_n from done: LEAVING at the first low edge and idle at the next, while the fail bits stay
+  // for two edges and then clear until two edges after rst_n rises
+  task automatic reset_from_done(int length);
+    logic [MACROS-1:0] fail_before;
+    fail_before = fail;
+    if (!done() || fail_before == '0) begin
+      $error("reset from done: state %b fail %h before rst_n", mbist_state, fail_before);
+      errors = errors + 1;
+    end
+    rst_n = 1'b0;
+    for (int offset = 0; offset < length + 3; offset++) begin
+      cycles(1);
+      expect_state($sformatf("rst_n of %0d edges, %0d edges in", length, offset + 1),
+                   offset == 0 ? LEAVING : IDLE, offset < 2 ? fail_before : '0);
+      if (mbist_clear !== (offset >= 1 && offset <= length)) begin
+        $error("rst_n of %0d edges, %0d edges in: mbist_clear %b", length, offset + 1, mbist_clear);
+        errors = errors + 1;
+      end
+      if (offset == length - 1) begin
+        rst_n = 1'b1;
+      end
+    end
+    expect_idle("after rst_n from done");
+  endtask
+
   initial begin
     int seed;
     int done_before;
@@ -313,7 +415,7 @@ module mbist_tb;
     end
     void'($urandom(seed));
     $display("mbist_tb: seed %0d", seed);
-    for (int stage = 0; stage < MBIST_LATENCY - 1; stage++) begin
+    for (int stage = 0; stage < FAIL_LATENCY - 1; stage++) begin
       pending_valid[stage] = 1'b0;
       pending_fail[stage] = '0;
     end
@@ -328,15 +430,15 @@ module mbist_tb;
     traffic_idle = 1'b1;
     cycles(40);
     expect_idle("start held high after reset");
-    if (mbist_done) begin
-      $error("done after reset");
+    if (mbist_state !== IDLE) begin
+      $error("state %b after reset", mbist_state);
       errors = errors + 1;
     end
 
     // Clean run, then runs with faults
     full_run(0, 30);
     cycles(20);
-    if (!mbist_done) begin
+    if (!done()) begin
       $error("done did not stay");
       errors = errors + 1;
     end
@@ -354,9 +456,9 @@ module mbist_tb;
     pulse_start();
     cycles(900);
     pulse_start();
-    wait (mbist_done);
+    wait (mbist_state == FINISHED);
     cycles(200);
-    if (operations_seen != OPERATIONS || done_rises != done_before + 1 || mbist_busy) begin
+    if (operations_seen != OPERATIONS || done_rises != done_before + 1 || busy()) begin
       $error("a start during the run was not ignored: %0d operations", operations_seen);
       errors = errors + 1;
     end
@@ -368,10 +470,15 @@ module mbist_tb;
     cycles(1500 + $urandom_range(2000));
     @(negedge clk);
     rst_n = 1'b0;
-    cycles(2);
+    cycles(1);
+    if (mbist_state !== IDLE || mbist_clear) begin
+      $error("first edge of rst_n in a run: state %b clear %b", mbist_state, mbist_clear);
+      errors = errors + 1;
+    end
+    cycles(1);
     expect_idle("during reset");
-    if (mbist_done || mbist_clear) begin
-      $error("done or clear in reset");
+    if (mbist_state !== IDLE || !mbist_clear) begin
+      $error("in reset: state %b clear %b", mbist_state, mbist_clear);
       errors = errors + 1;
     end
     rst_n = 1'b1;
@@ -379,7 +486,15 @@ module mbist_tb;
     expect_idle("after abort");
     full_run(2, 5);
 
-    if (runs_completed != 5) begin
+    // rst_n from done, long and one edge short, each after a run with faults
+    reset_from_done(6);
+    cycles(10);
+    full_run(3, 2);
+    reset_from_done(1);
+    cycles(10);
+    full_run(1, 0);
+
+    if (runs_completed != 7) begin
       $error("%0d runs completed", runs_completed);
       errors = errors + 1;
     end

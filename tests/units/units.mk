@@ -179,3 +179,25 @@ units-async_fifo: $(TOP_A_BUILD)/async_fifo/async_fifo_tb
 units-mutants:
 	UNITS_BUILD=$(UNITS_BUILD) tests/cases/tile_drain_mutants/run.sh
 	tests/cases/status_clear_mutants/units_on_mutants.sh $(UNITS_BUILD)/status_clear_mutants
+
+# Core-to-TAP crossings: mbist, corner_buffer and status_counters against jtag_tap, every bit on its
+# own skew and every synchronizer able to go metastable (tests/units/sync_bit_meta.sv)
+TAP_CROSSING_BUILD := $(UNITS_BUILD)/tap_crossing
+TAP_CROSSING_SOURCES := rtl/rasterizer_pkg.sv tests/units/icg_model.sv rtl/clock_gate.sv tests/units/sync_bit_meta.sv \
+	rtl/sram_256x256.sv tests/units/sram_256x256_macro.sv rtl/mbist.sv rtl/corner_buffer.sv rtl/status_counters.sv \
+	rtl/jtag_tap.sv tests/units/tap_crossing_tb.sv
+
+.PHONY: units-tap_crossing units-crossing-mutants
+units: units-tap_crossing
+
+$(TAP_CROSSING_BUILD)/tap_crossing_tb: $(TAP_CROSSING_SOURCES)
+	mkdir -p $(@D)
+	$(UNITS_VERILATOR) --Mdir $(@D)/obj --top-module tap_crossing_tb -o ../tap_crossing_tb $^
+
+units-tap_crossing: $(TAP_CROSSING_BUILD)/tap_crossing_tb
+	$(call units_run,$<,$(<D),tap_crossing_tb)
+
+# Mutants that bring back parts of the old crossing faults, each of which must fail the bench
+# (about 9 minutes; outside CI)
+units-crossing-mutants:
+	tests/cases/crossing_mutants/run.sh $(UNITS_BUILD)/crossing_mutants
