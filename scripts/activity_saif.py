@@ -7,6 +7,7 @@ import sys
 
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 RUN_END = re.compile(r'^([0-9.]+) ns: \d+ beats in \d+ batches checked')
+FIGURE = re.compile(r'^FIGURE (\S+) ([0-9.]+)$')
 INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
 PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;')
 
@@ -56,13 +57,26 @@ def read_netlist(path, top):
         fail(f'no instances of module {top} in {path}')
     return instances, ports
 
-def read_duration(path):
+# The analysis takes activity over the window that the run prints, or over the
+# whole run when no window is named
+def read_duration(path, window):
     duration = None
+    figures = {}
     with open(path) as log:
         for line in log:
             found = RUN_END.match(line)
             if found:
                 duration = float(found.group(1))
+            found = FIGURE.match(line.strip())
+            if found:
+                figures[found.group(1)] = float(found.group(2))
+    if window:
+        missing = [name for name in window if name not in figures]
+        if missing:
+            fail(f'{path} prints no figure {", ".join(missing)}')
+        duration = figures[window[1]] - figures[window[0]]
+        if duration <= 0:
+            fail(f'window {window[0]} to {window[1]} in {path} is empty')
     if duration is None:
         fail(f'{path} has no line with the end of the workload run')
     return duration
@@ -75,10 +89,11 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--summary')
+    parser.add_argument('--window', nargs=2, metavar=('FROM_FIGURE', 'TO_FIGURE'))
     args = parser.parse_args()
 
     instances, ports = read_netlist(args.netlist, args.top)
-    duration_ps = round(read_duration(args.run_log) * 1000)
+    duration_ps = round(read_duration(args.run_log, args.window) * 1000)
 
     top_nets, pins = {}, {}
     with open(args.activity) as activity:

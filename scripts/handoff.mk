@@ -195,7 +195,7 @@ $(addprefix handoff-view-,$(HANDOFF_CORNERS)): handoff-view-%: $(HANDOFF_WORK)/s
 	@openroad -no_splash -threads 1 -exit $(HANDOFF_WORK)/views_$*.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
 
-# Power-virus activity as SAIF, read back onto the level's netlist with its
+# Power-virus activity over the run's steady window as SAIF, read back onto the level's netlist with its
 # functional constraints; the top reads the SDC that it hands off
 handoff_saif_libs_rasterizer = $(rasterizer_LIBS)
 handoff_saif_libs_histogram_tile = $(histogram_tile_LIBS)
@@ -206,7 +206,7 @@ handoff-saif-rasterizer handoff-saif-histogram_tile: handoff-saif-%:
 	@mkdir -p $(HANDOFF_DIR)/activity
 	@python3 scripts/activity_saif.py --activity $(HANDOFF_WORK)/$*/activity/activity.tcl \
 	  --netlist $(HANDOFF_WORK)/$*/layout/final.v --run-log $(HANDOFF_WORK)/$*/activity/run.log --top $* \
-	  --out $(HANDOFF_DIR)/activity/$*.saif --summary $(HANDOFF_WORK)/$*.saif_summary
+	  --window power_from_ns power_to_ns --out $(HANDOFF_DIR)/activity/$*.saif --summary $(HANDOFF_WORK)/$*.saif_summary
 	@SAIF_LIBS='$(handoff_saif_libs_$*)' SAIF_NETLIST=$(HANDOFF_WORK)/$*/layout/final.v SAIF_TOP=$* \
 	  SAIF_SDC=$(handoff_saif_sdc_$*) SAIF_FILE=$(HANDOFF_DIR)/activity/$*.saif SAIF_SUMMARY=$(HANDOFF_WORK)/$*.saif_summary \
 	  sta -no_splash -threads 1 -exit scripts/saif_readback.tcl > $(HANDOFF_WORK)/saif_$*.log 2>&1; \

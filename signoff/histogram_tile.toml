@@ -7,6 +7,12 @@ design = "designs/histogram_tile.json"
 figure = "power_mw"
 max = 6.0
 
+# Power over the power-virus run's steady part, which the run prints: the
+# tiles count in every cycle while the next batch is written
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [files]
 synth = "build/histogram_tile/1_synth.v"
 def = "build/histogram_tile/final.def"

@@ -13,6 +13,12 @@ max = 80.0
 figure = "leakage_power_mw"
 max = 2.63
 
+# Power over the power-virus run's steady part, which the run prints: the
+# second batch is read and drained while the third is written
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [files]
 synth = "build/rasterizer/1_synth.v"
 def = "build/rasterizer/final.def"

@@ -3,9 +3,7 @@
 # workload's power. Each SRAM counts its view's power plus the limits' 1 mW.
 include = ["signoff/rasterizer.toml"]
 
-# The first self-test of the run ends at 6,245.7 ns and takes 5,120 cycles
-# (4,819 ns), so this window lies wholly inside it.
+# The window comes from the run, which prints one inside its first self-test's
+# march, under the names that signoff/rasterizer.toml reads
 [power]
 workload = "test=self_test"
-from_ns = 1500
-to_ns = 6200
