@@ -27,12 +27,13 @@ name = "shift"
 sdc = ["constraints/histogram_tile_shift.sdc"]
 
 # Tile data pins: the repeater registers of the top drive them, and the top's
-# drain merge register takes drain_count, each with about half a period of wire.
+# drain merge register takes drain_count. The top keeps 55% of the period for
+# its wires and repeaters, the figure of constraints/histogram_tile_common.sdc.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_pct = [0, 55]
+output_pct = [0, 55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
