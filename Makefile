@@ -27,6 +27,7 @@ help:
 	@echo "make handoff    the hand-off views in build/handoff"
 	@echo "make checks checks-vt xcheck scan-shift flat-timing ir-instances equiv   the own checks"
 	@echo "make hold-cells the top's hold cells by the endpoint that each serves"
+	@echo "make power-window   each power window inside the steady part of its run"
 	@echo "make slack-spread LEVEL=rasterizer SIGNOFF_DIR=DIR   endpoint slack, flow against sign-off"
 
 # CI runs in two lanes at fixed thread counts. The top's sign-off groups, whose
@@ -96,4 +97,5 @@ signoff-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory checks checks-vt xcheck scan-shift flat-timing ir-instances || status=1; \
 	$(MAKE) --no-print-directory hold-cells hold-cells-selftest || status=1; \
+	$(MAKE) --no-print-directory power-window power-window-selftest || status=1; \
 	exit $$status

@@ -4,10 +4,10 @@
 import argparse
 import re
 import sys
+import tomllib
 
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 RUN_END = re.compile(r'^([0-9.]+) ns: \d+ beats in \d+ batches checked')
-FIGURE = re.compile(r'^FIGURE (\S+) ([0-9.]+)$')
 INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
 PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;')
 
@@ -57,29 +57,34 @@ def read_netlist(path, top):
         fail(f'no instances of module {top} in {path}')
     return instances, ports
 
-# The analysis takes activity over the window that the run prints, or over the
-# whole run when no window is named
-def read_duration(path, window):
+def read_duration(path):
     duration = None
-    figures = {}
     with open(path) as log:
         for line in log:
             found = RUN_END.match(line)
             if found:
                 duration = float(found.group(1))
-            found = FIGURE.match(line.strip())
-            if found:
-                figures[found.group(1)] = float(found.group(2))
-    if window:
-        missing = [name for name in window if name not in figures]
-        if missing:
-            fail(f'{path} prints no figure {", ".join(missing)}')
-        duration = figures[window[1]] - figures[window[0]]
-        if duration <= 0:
-            fail(f'window {window[0]} to {window[1]} in {path} is empty')
     if duration is None:
         fail(f'{path} has no line with the end of the workload run')
     return duration
+
+# The analysis takes activity over the configuration's power window, or over the
+# whole run when it sets none
+def read_window(path):
+    try:
+        with open(path, 'rb') as config:
+            power = tomllib.load(config).get('power', {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f'cannot read {path}: {error}')
+    if 'from_ns' not in power and 'to_ns' not in power:
+        return None
+    try:
+        low, high = float(power['from_ns']), float(power['to_ns'])
+    except (KeyError, TypeError, ValueError):
+        fail(f'{path} sets no numeric window from_ns to to_ns')
+    if high <= low:
+        fail(f'the window {low} to {high} ns in {path} is empty')
+    return high - low
 
 def main():
     parser = argparse.ArgumentParser()
@@ -89,11 +94,12 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--summary')
-    parser.add_argument('--window', nargs=2, metavar=('FROM_FIGURE', 'TO_FIGURE'))
+    parser.add_argument('--config', help="the level's sign-off configuration, for its power window")
     args = parser.parse_args()
 
     instances, ports = read_netlist(args.netlist, args.top)
-    duration_ps = round(read_duration(args.run_log, args.window) * 1000)
+    window = read_window(args.config) if args.config else None
+    duration_ps = round((window if window is not None else read_duration(args.run_log)) * 1000)
 
     top_nets, pins = {}, {}
     with open(args.activity) as activity:

@@ -295,3 +295,31 @@ hold-cells-selftest:
 	scripts/expect_failure hold_cells_no_database $(HOLD_SELFTEST)/no_database.log 'FAIL input' 'missing.odb is missing' -- \
 	  $(MAKE) --no-print-directory hold-cells HOLD_STAGE=missing HOLD_DIR=$(HOLD_SELFTEST)/no_database || status=1; \
 	exit $$status
+
+# Power windows against the runs: the top bench with a probe bound in, the workload and the
+# self-test run, and each configuration's window inside the steady part that the probe prints
+POWER_WINDOW_DIR := $(BUILD)/power_window
+POWER_WINDOW_BINARY := $(POWER_WINDOW_DIR)/$(BENCH_TOP)
+
+.PHONY: power-window power-window-selftest
+
+$(POWER_WINDOW_BINARY): $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) tests/cases/power_window_probe.sv
+	mkdir -p $(POWER_WINDOW_DIR)
+	$(BENCH_VERILATOR) --Mdir $(POWER_WINDOW_DIR)/obj --top-module $(BENCH_TOP) -o ../$(BENCH_TOP) \
+		$^ > $(POWER_WINDOW_DIR)/build.log 2>&1 || { tail -40 $(POWER_WINDOW_DIR)/build.log; exit 1; }
+
+power-window: $(POWER_WINDOW_BINARY)
+	@status=0; \
+	for run in workload self_test; do \
+	  $(POWER_WINDOW_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $(POWER_WINDOW_DIR)/$$run.log 2>&1; \
+	done; \
+	python3 scripts/power_window.py --run workload --log $(POWER_WINDOW_DIR)/workload.log \
+	  signoff/rasterizer.toml signoff/histogram_tile.toml || status=1; \
+	python3 scripts/power_window.py --run self_test --log $(POWER_WINDOW_DIR)/self_test.log \
+	  signoff/rasterizer_self_test.toml || status=1; \
+	exit $$status
+
+power-window-selftest: $(POWER_WINDOW_BINARY)
+	@test -s $(POWER_WINDOW_DIR)/workload.log || $(MAKE) --no-print-directory power-window
+	@scripts/expect_failure power_window_late $(POWER_WINDOW_DIR)/late.log 'FAIL power_window' 'tests/cases/power_window_late.toml' -- \
+	  python3 scripts/power_window.py --run workload --log $(POWER_WINDOW_DIR)/workload.log tests/cases/power_window_late.toml

@@ -206,7 +206,7 @@ handoff-saif-rasterizer handoff-saif-histogram_tile: handoff-saif-%:
 	@mkdir -p $(HANDOFF_DIR)/activity
 	@python3 scripts/activity_saif.py --activity $(HANDOFF_WORK)/$*/activity/activity.tcl \
 	  --netlist $(HANDOFF_WORK)/$*/layout/final.v --run-log $(HANDOFF_WORK)/$*/activity/run.log --top $* \
-	  --window power_from_ns power_to_ns --out $(HANDOFF_DIR)/activity/$*.saif --summary $(HANDOFF_WORK)/$*.saif_summary
+	  --config signoff/$*.toml --out $(HANDOFF_DIR)/activity/$*.saif --summary $(HANDOFF_WORK)/$*.saif_summary
 	@SAIF_LIBS='$(handoff_saif_libs_$*)' SAIF_NETLIST=$(HANDOFF_WORK)/$*/layout/final.v SAIF_TOP=$* \
 	  SAIF_SDC=$(handoff_saif_sdc_$*) SAIF_FILE=$(HANDOFF_DIR)/activity/$*.saif SAIF_SUMMARY=$(HANDOFF_WORK)/$*.saif_summary \
 	  sta -no_splash -threads 1 -exit scripts/saif_readback.tcl > $(HANDOFF_WORK)/saif_$*.log 2>&1; \

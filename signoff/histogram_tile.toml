@@ -7,11 +7,11 @@ design = "designs/histogram_tile.json"
 figure = "power_mw"
 max = 6.0
 
-# Power over the power-virus run's steady part, which the run prints: the
-# tiles count in every cycle while the next batch is written
+# Power over the power virus's steady part, the top's window: the tiles count
+# in every cycle while the next batch is written (make power-window)
 [power]
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+from_ns = 13400
+to_ns = 18200
 
 [files]
 synth = "build/histogram_tile/1_synth.v"

@@ -57,9 +57,6 @@ module rasterizer_tb;
   localparam int PROGRESS_CYCLES_MAX = 14000;
   localparam int BATCH_CYCLES = COLUMN_GROUPS * BINS;
 
-  // A batch's fill takes about 5.2 us at the full acquisition rate
-  localparam real STEADY_NS_MIN = 4000.0;
-
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
     RUN_TEST_IDLE,
@@ -187,7 +184,6 @@ module rasterizer_tb;
   bit self_test_running;
   bit self_test_done;
   realtime self_test_start_time;
-  real busy_capture_ns;
   int self_tests_passed;
   logic [15:0] fail_allowed[$];
   logic [STATUS_LENGTH-1:0] status_read;
@@ -754,12 +750,6 @@ module rasterizer_tb;
         if (elapsed < SELF_TEST_OPERATIONS)
           fail_now($sformatf("self-test done %0.0f cycles after its start or the last hist_tlast, fewer than %0d",
                              elapsed, SELF_TEST_OPERATIONS));
-        // The first self-test's window for power: from the stop of the traffic to three jtag_tck
-        // periods before the last capture that still read busy, so the march runs throughout
-        if (self_tests_passed == 0 && busy_capture_ns > 0.0) begin
-          $display("FIGURE power_from_ns %0.1f", reference / 1ns + SELF_TEST_START_CYCLES * clk_period_ns);
-          $display("FIGURE power_to_ns %0.1f", busy_capture_ns - 3.0 * TCK_PERIOD_NS);
-        end
         self_test_running = 0;
         self_test_done = 1;
         self_tests_passed++;
@@ -768,11 +758,9 @@ module rasterizer_tb;
         $display("%0.3f ns: self-test done, failing macros %h", now_ns(), failing);
       end else if (!busy) begin
         fail_now("MBIST_STATUS busy is 0 while the self-test runs");
-      end else begin
-        busy_capture_ns = tap_capture_time / 1ns;
-        if (last_valid_time < reference &&
-            elapsed > SELF_TEST_CYCLES_MAX + SELF_TEST_START_CYCLES)
-          fail_now($sformatf("self-test not done %0.0f cycles after the output emptied", elapsed));
+      end else if (last_valid_time < reference &&
+                   elapsed > SELF_TEST_CYCLES_MAX + SELF_TEST_START_CYCLES) begin
+        fail_now($sformatf("self-test not done %0.0f cycles after the output emptied", elapsed));
       end
     end else begin
       if (busy)
@@ -1078,31 +1066,16 @@ module rasterizer_tb;
   endtask
 
   // Power-virus workload: every span covers every bin, input always waiting, output always taken
-  // Power is taken over the steady part, from the first batch's hist_tlast, when the second batch
-  // is being read, until the last beat of the third batch is taken, which is written meanwhile.
   task automatic test_workload();
     int batches;
-    longint last_beat;
-    real power_from_ns;
-    real power_to_ns;
     batches = 3;
     hist_ready_percent = 100;
     acq_gap_percent = 0;
     start_up();
-    last_beat = beats_accepted + 1 + longint'(batches * MAX_BATCH * BEATS_PER_WAVEFORM);
     send(config_packet(MAX_BATCH, 0, 0, 1));
     repeat (batches * MAX_BATCH)
       send(waveform_packet(virus_waveform(), BEATS_PER_WAVEFORM));
-    wait (tlast_count >= 1);
-    power_from_ns = now_ns();
-    wait (beats_accepted >= last_beat);
-    power_to_ns = now_ns();
     wait_tlast_count(batches);
-    if (power_to_ns - power_from_ns < STEADY_NS_MIN)
-      fail_now($sformatf("steady window %0.1f ns to %0.1f ns is shorter than %0.1f ns",
-                         power_from_ns, power_to_ns, STEADY_NS_MIN));
-    $display("FIGURE power_from_ns %0.1f", power_from_ns);
-    $display("FIGURE power_to_ns %0.1f", power_to_ns);
     foreach (batch_cycles[i])
       if (batch_cycles[i] != BATCH_CYCLES)
         fail_now($sformatf("batch %0d took %0d cycles from hist_tlast to hist_tlast, expected %0d",
