@@ -195,7 +195,7 @@ its test clock crossing the row P5.
      - The qualifier joins the ``jtag_trst_n`` entry, and its path to the decision register has an
        entry of its own as qualified data.
      - release 1.2's ``signoff/rasterizer_eco1.toml``: crossings; since revision B
-       ``signoff/rasterizer.toml``: crossings
+       ``signoff/rasterizer_common.toml``: crossings
    * - E4
      - Dropped waveform packets can reach 65,536 in about 84 us, so "every event exactly once" fails
        in a long interval.
