@@ -75,7 +75,7 @@ rasterizer_CLOCK_MACRO_LEAD := 60
 # The tree is balanced, and the stage repaired, on global routes
 rasterizer_CTS_WIRES := global_route
 # Threshold flavour trim of the clock groups in these stages (flow/clock_trim.tcl),
-# on the fast corner's early arrivals, the SRAM groups that lead before the rest
+# on the slow corner's late arrivals, the SRAM groups that lead before the rest
 rasterizer_CLOCK_TRIM := cts eco
 rasterizer_CLOCK_TRIM_SIDE := max
 rasterizer_CLOCK_TRIM_LEAD := 60
@@ -87,9 +87,10 @@ rasterizer_CLOCK_MAX_SKEW := 30
 
 # Hold is repaired with a few ps in hand for extraction. SRAM inputs need about
 # 50 ps of hold, which the repair reads from the macro's view; the SRAMs are
-# clocked 40 ps ahead of the mean register arrival for it. The latest
-# registers come about 55 ps after that mean, so this is as far as the 100 ps
-# skew target over every register and SRAM clock pin allows (runs/top-13.rst).
+# clocked 60 ps ahead of the mean register arrival for it (CLOCK_MACRO_LEAD).
+# The latest registers come about 26 ps after that mean, inside the tiles, so
+# the skew over every register and SRAM clock pin is 85.5 ps against the
+# 100 ps target (flat timing, runs/signoff-9.rst).
 rasterizer_HOLD_MARGIN := 4
 # Hold repair adds cells only where an end misses the margin: padding the ends
 # that meet it took 3,500 of 7,900 hold cells at the tree (runs/top-22.rst)
