@@ -28,7 +28,7 @@ hold constraints at some inputs move by up to 31 ps at SS (``scan_in[2]``) and 1
 (``acq_tdata[71]``), where the ECO's hold repair added delay cells (``runs/signoff-6.rst``).
 
 Revision B, which is laid out but not yet released, folds ECO 1 into the sources and
-lays out both levels anew for power (``runs/power-1.rst``, ``runs/signoff-8.rst``). Its ports, pin
+lays out both levels anew for power (``runs/power-1.rst``, ``runs/signoff-9.rst``). Its ports, pin
 order, pin sides, clock pin corner, interface, port budgets and IDCODE (0x15241001) are those of
 release 1.2, so software and test programs see no difference. What integration sees is the outline.
 
@@ -103,8 +103,9 @@ from ``tests/cases/handoff_faults.sh`` that lacks the TT parasitics and has an e
 fail on both.
 
 The SAIF files come from the analysis's own activity with ``scripts/activity_saif.py``. They hold the
-toggle count and the time high of every pin and port over the workload run of the bench (29,672 ns at
-1 ps resolution), the run that sign-off's power check used. ``make handoff`` reads each one back onto
+toggle count and the time high of every pin and port over the power window of the level's sign-off
+configuration, at 1 ps resolution, the window that sign-off's power check used: release 1.2's cover the
+whole workload run of the bench (29,672 ns), revision B's its steady part from 13,400 to 18,200 ns. ``make handoff`` reads each one back onto
 its netlist with OpenSTA's ``read_saif``, the top's with ``sdc/rasterizer_func.sdc``. All 71,455 pins
 of the tile annotate, and 138,984 of the top's 140,546. The other 1,562 belong to cells whose names
 hold a slash (the synchronizers, reset synchronizers and test access port, which synthesis kept as
@@ -246,7 +247,8 @@ its supply to the bumps is not part of these figures and comes on top.
      - 0.95% VDD, 0.87% VSS (estimate)
 
 The workload draws 94.1 mW at the top, tiles included, and 7.75 mW in each tile, and the self-test
-window 146.0 mW. The top's figures are estimates, since most of the power is in the SRAMs. The
+window 146.0 mW. Revision B takes power over the workload's steady part instead of the whole run, and
+its figures are in ``runs/signoff-9.rst``. The top's figures are estimates, since most of the power is in the SRAMs. The
 drop per tile instance is ``make ir-instances``, and the self-test analysis is
 ``signoff/rasterizer_self_test.toml``.
 

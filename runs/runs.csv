@@ -77,3 +77,5 @@ signoff-8a-tile,2026-12-27,1955ea2,histogram_tile,sign-off,54.6,0.0,11.9,0,0,171
 signoff-8a-top,2026-12-27,1955ea2,rasterizer,sign-off,33.9,0.0,7.3,0,0,35166,5537.4,same run: SIGNOFF OPEN with only the die-area goal and levels; power 72.7 mW; leakage 2.29 mW; IR 0.77%; own checks pass; 699 hold cells
 signoff-8b-tile,2026-12-27,3dac875,histogram_tile,sign-off,54.6,0.0,11.9,0,0,17117,3020.1,make signoff on a clean clone after the extraction change: SIGNOFF OPEN with only the die-area goal; see runs/signoff-8.rst
 signoff-8b-top,2026-12-27,3dac875,rasterizer,sign-off,47.9,0.0,5.2,0,0,35206,5477.3,same run: SIGNOFF OPEN with only the die-area goal and levels; power 72.8 mW; leakage 2.32 mW; IR 0.84%; 250 hold cells; the hold-cell path-cut self-test failed on its fault and was fixed
+signoff-9-tile,2026-12-28,c242a5f,histogram_tile,sign-off,54.6,0.0,11.9,0,0,17117,3020.1,configuration of dc95240 in the working checkout: SIGNOFF OPEN with only the die-area and power goals; power 6.34 mW over the steady window; IR 0.30%; see runs/signoff-9.rst
+signoff-9-top,2026-12-28,c242a5f,rasterizer,sign-off,33.2,0.0,5.2,0,0,35625,5545.6,same run: SIGNOFF OPEN with only the die-area and power goals and levels; power 84.4 mW over the steady window; IR 0.90%; self-test 138.8 mW 1.23%; 509 hold cells; mutants 28 of 30
