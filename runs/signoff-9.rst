@@ -100,8 +100,10 @@ The tile's sign-off now holds its ports to 55% of the period outside, the figure
 and its output paths keep 216 ps. The top's worst shift path starts at the ``rst_n`` port (+33.2 ps,
 48.8 ps in signoff-8b). The mutants of the top caught 28 of 30 in the draw (93.3%, limit 85%) and 20
 of 20 in control logic; the two survivors are the listed ``capture_holding[0]`` and a new draw,
-``ready_valid`` stuck at 0 in the top's ``traffic_idle``, which no run of the locked testbench
-catches. Coverage of the top is 99.3% of lines and 95.5% of branches; the state that the self-test
+``ready_valid`` stuck at 0 in the top's ``traffic_idle``. The second changes nothing, since the
+writer is never stopped while a full half is offered to an idle reader
+(``tests/cases/mutants/prove_traffic_idle.sh``, a k-induction proof in 27 s), but sign-off's own
+proof gave no answer on it within its time. Coverage of the top is 99.3% of lines and 95.5% of branches; the state that the self-test
 takes from done at ``rst_n`` is not reached by the testbench, and is by the unit benches.
 
 Own checks: floorplan, scan and threshold checks of both levels, the four-state runs of the RTL and

@@ -201,3 +201,23 @@ units-tap_crossing: $(TAP_CROSSING_BUILD)/tap_crossing_tb
 # (about 9 minutes; outside CI)
 units-crossing-mutants:
 	tests/cases/crossing_mutants/run.sh $(UNITS_BUILD)/crossing_mutants
+
+# Memory self-test start swept against the offer of a one-waveform batch, on the whole top
+# (about 2 minutes; outside CI). tests/cases/self_test_race/run.sh runs it on a mutant too.
+SELF_TEST_RACE_BUILD := $(UNITS_BUILD)/self_test_race
+SELF_TEST_RACE_SEEDS ?= 1
+SELF_TEST_RACE_THREADS ?= 4
+SELF_TEST_RACE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rasterizer.json'))['files']))")
+SELF_TEST_RACE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j $(SELF_TEST_RACE_THREADS) --build-jobs $(SELF_TEST_RACE_THREADS)
+
+.PHONY: units-self_test_race
+
+$(SELF_TEST_RACE_BUILD)/self_test_race_tb: tb/cells/icg.sv $(SELF_TEST_RACE_RTL) tb/fakeram7_256x256.sv \
+		tests/units/self_test_race_tb.sv
+	mkdir -p $(@D)
+	$(SELF_TEST_RACE_VERILATOR) --Mdir $(@D)/obj --top-module self_test_race_tb -o ../self_test_race_tb $^
+
+units-self_test_race: UNITS_SEEDS = $(SELF_TEST_RACE_SEEDS)
+units-self_test_race: $(SELF_TEST_RACE_BUILD)/self_test_race_tb
+	$(call units_run,$<,$(<D),self_test_race_tb)
